@@ -1,0 +1,13 @@
+set clk_period 1176
+source [file join [file dirname [info script]] clocks.tcl]
+
+# Scan is held off as in func. The bist engine runs its march on all ten memories through the memory
+# input multiplexers and collar compares, whose selects are registers and so are timed in func as well.
+# This mode holds those paths and the bist start and result crossings to the full core rate on their own.
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] ports.tcl]
+
+set apb_with_core 0
+source [file join [file dirname [info script]] crossings.tcl]

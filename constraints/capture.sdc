@@ -1,0 +1,12 @@
+set clk_period 1176
+source [file join [file dirname [info script]] clocks.tcl]
+
+# At-speed capture with the reset synchronizers bypassed to their ports and the scan multiplexers on
+# their functional inputs.
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] ports.tcl]
+
+set apb_with_core 0
+source [file join [file dirname [info script]] crossings.tcl]

@@ -1,0 +1,13 @@
+set clk_period 10000
+source [file join [file dirname [info script]] clocks.tcl]
+
+# Scan shift through the chains. The reset synchronizers are bypassed to their ports and every clock
+# gate is forced open by scan_en.
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+source [file join [file dirname [info script]] ports.tcl]
+
+# clk and apb_pclk shift in phase from one tester waveform, so paths between them are timed as synchronous
+set apb_with_core 1
+source [file join [file dirname [info script]] crossings.tcl]

@@ -1,0 +1,49 @@
+{
+  "top": "skien_srr",
+  "files": [
+    "rtl/srr_pkg.sv",
+    "rtl/srr_sync.sv",
+    "rtl/srr_reset_sync.sv",
+    "rtl/srr_clock_gate.sv",
+    "rtl/srr_sram_256x128.sv",
+    "rtl/srr_sram_256x32.sv",
+    "rtl/srr_regfile_64x64.sv",
+    "rtl/srr_intake.sv",
+    "rtl/srr_resolver.sv",
+    "rtl/srr_splitter.sv",
+    "rtl/srr_scoreboard.sv",
+    "rtl/srr_regfile.sv",
+    "rtl/srr_bist.sv",
+    "rtl/srr_tap.sv",
+    "rtl/skien_srr.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176},
+    {"port": "apb_pclk", "period_ns": 10.0, "target_ns": 10.0},
+    {"port": "jtag_tck", "period_ns": 40.0, "target_ns": 40.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "apb_presetn", "active": "low", "sync": false},
+    {"port": "jtag_trst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "srr_tb",
+    "files": ["tb/srr_ref_model.sv", "tb/srr_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": []
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/srr_ref_model.sv",
+  "macros": ["fakeram_256x128", "fakeram7_256x32", "fakeregfile_64x64"],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": ["constraints/flow.sdc"]
+  },
+  "goal": {"figure": "bench_min_command_rate", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,68 @@
+include = ["signoff/skien_srr.limits.toml", "signoff/skien_srr.bumps.toml"]
+design = "design.json"
+
+[files]
+synth = "build/pd/1_synth.v"
+odb = "build/pd/6_final.odb"
+gds = "build/pd/6_final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+# memories
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["model/fakeregfile_64x64.v"]
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_presetn"]
+modes = ["func", "bist"]
+reason = "each enters its own domain's two-flop synchronizer on both edges"
+
+[[crossing]]
+scheme = "other"
+from = ["jtag_trst_n"]
+reason = "clears the tap controller directly; jtag_tms is high while it rises, so the controller stays in Test-Logic-Reset whichever edge sees the release"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "apb_presetn"]
+modes = ["shift", "capture"]
+reason = "scan_mode bypasses the reset synchronizers to their ports, and the tester holds the resets steady through shift and capture"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after global placement, and the scan ports stand unconnected in the RTL"
+
+[[allow]]
+what = "latch"
+names = ["*lockup*"]
+reason = "a DLLx1 lockup latch sits wherever a chain passes between clk and apb_pclk or between skew groups"
+
+[power]
+mode = "func"
