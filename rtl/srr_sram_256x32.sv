@@ -1,0 +1,76 @@
+module srr_sram_256x32 (
+  input  logic        clk,
+
+  input  logic        ce,
+  input  logic        we,
+  input  logic [7:0]  addr,
+  input  logic [31:0] wdata,
+  output logic [31:0] rdata,
+
+  input  logic        bist_active,
+  input  logic        bist_enable,
+  input  logic        bist_read,
+  input  logic        bist_write,
+  input  logic [7:0]  bist_address,
+  input  logic        bist_checkerboard,
+  input  logic        bist_polarity,
+  input  logic        bist_clear,
+  output logic        bist_fail
+);
+
+  localparam int WIDTH = 32;
+
+  logic             pattern_even;
+  logic             pattern_odd;
+  logic [WIDTH-1:0] pattern;
+  logic             macro_ce;
+  logic             macro_we;
+  logic [7:0]       macro_address;
+  logic [WIDTH-1:0] macro_wdata;
+  logic [WIDTH-1:0] macro_rdata;
+  logic             compare;
+  logic             expect_even;
+  logic             expect_odd;
+  logic [WIDTH-1:0] expected;
+  logic             mismatch;
+
+  // test word, inverted on odd rows for the checkerboard
+  assign pattern_even = bist_polarity ^ (bist_checkerboard & bist_address[0]);
+  assign pattern_odd = pattern_even ^ bist_checkerboard;
+  assign pattern = {(WIDTH / 2){pattern_odd, pattern_even}};
+
+  // input multiplexer
+  assign macro_ce = bist_active ? (bist_enable & (bist_read | bist_write)) : ce;
+  assign macro_we = bist_active ? bist_write : we;
+  assign macro_address = bist_active ? bist_address : addr;
+  assign macro_wdata = bist_active ? pattern : wdata;
+
+  fakeram7_256x32 u_macro (
+    .clk     (clk),
+    .ce_in   (macro_ce),
+    .we_in   (macro_we),
+    .addr_in (macro_address),
+    .wd_in   (macro_wdata),
+    .rd_out  (macro_rdata)
+  );
+
+  assign rdata = macro_rdata;
+
+  // collar
+  always_ff @(posedge clk) begin
+    compare <= bist_active & bist_enable & bist_read;
+    expect_even <= pattern_even;
+    expect_odd <= pattern_odd;
+  end
+
+  assign expected = {(WIDTH / 2){expect_odd, expect_even}};
+  assign mismatch = compare & (|(macro_rdata ^ expected));
+
+  always_ff @(posedge clk) begin
+    if (bist_clear)
+      bist_fail <= 1'b0;
+    else if (mismatch)
+      bist_fail <= 1'b1;
+  end
+
+endmodule
