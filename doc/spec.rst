@@ -1,0 +1,505 @@
+Skien-SRR design
+================
+
+Skien-SRR resolves the reads of virtual disks that are kept as chains of up to eight snapshot layers. For each read command it looks up the command's 256 KiB window in a table of 256 entries, finds for every sector the newest layer that holds it, or zero fill, cuts the sectors into runs of one owner and sends each run to the storage backend as a sub-read with its physical address. Sub-read completions return in any order, and one read completion per command leaves in command order. A window that is missing from the table is punted to firmware, which refills the entry through the fill port and issues the command again. The block accepts one command and issues one sub-read per cycle at 850 MHz (1.176 ns) in the ASAP7 SS corner.
+
+Ports, fields, registers, resets and the outcome where requests meet are specified in the Skien-SRR interface document (``doc/interface.rst``). This document describes the implementation behind them.
+
+The design is one flat level, ``skien_srr``. The requirements' rules for a hierarchy (flat timing across levels, and the IR-drop limit shared out between levels) therefore apply with a single level. The whole IR budget of 3% belongs to this block unless the chip top states otherwise.
+
+Units
+-----
+
+Every unit is hand-written SystemVerilog, one module per file. Macros, clock gates and synchronizers sit behind wrappers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Contents
+   * - command intake and tag check
+     - ``srr_intake``
+     - command skid buffer and intake register, range check, window index and tag, memory addresses and read enables, read replay, capture registers beside the macros, tag compare, punt queue and punt port, fill sequencer, tag sweep after reset, hold of the command and fill ports for BIST
+   * - layer priority resolver
+     - ``srr_resolver``
+     - range mask and chain-depth mask, 64 priority encoders of eight inputs
+   * - run splitter
+     - ``srr_splitter``
+     - run boundaries and prefix count, compaction network into ``SLOTS`` slots, extent selection and adders, pass control, pass buffer and serializer, sub-read port
+   * - sub-read scoreboard
+     - ``srr_scoreboard``
+     - context allocation, context record writes, 64 outstanding counts and backend error bits in flops, sub-read completion port, in-order retire, read completion port
+   * - register file
+     - ``srr_regfile``
+     - APB completer, APB-domain registers, counters and status in the ``clk`` domain, request and acknowledge crossings
+   * - BIST engine
+     - ``srr_bist``
+     - March C- engine for ten macros, start arbitration, macro mask, pass bits, final tag clear
+   * - test access port
+     - ``srr_tap``
+     - IEEE 1149.1 controller with ``IDCODE``, ``BYPASS`` and ``BIST``, crossing of the BIST start and status
+   * - memory wrappers
+     - ``srr_sram_256x128``, ``srr_sram_256x32``, ``srr_regfile_64x64``
+     - macro, BIST input multiplexer and collar
+   * - clock and reset cells
+     - ``srr_sync``, ``srr_reset_sync``, ``srr_clock_gate``
+     - two-flop synchronizer, reset synchronizer, clock gate
+   * - top
+     - ``skien_srr``
+     - instances and port wiring
+
+The package ``srr_pkg`` holds the field positions, ``SLOTS``, widths, status codes and macro numbers. The macro wrappers are instantiated as ``u_tag``, ``u_bitmap_0`` to ``u_bitmap_3``, ``u_extent_0`` to ``u_extent_3`` and ``u_context``, each holding its macro as ``u_macro``. The floorplan finds the macros by these names.
+
+Pipeline
+--------
+
+The command handshake is cycle 0. A register named R\ *n* is loaded at the edge that ends cycle *n* minus 1 and is read in cycle *n*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Unit
+     - Work
+   * - 0
+     - intake
+     - The command is accepted into the intake register.
+   * - 1
+     - intake
+     - Range check, window index and tag, and allocation of the next context. All nine table memories are read at the index in this cycle.
+   * - 2
+     - intake
+     - The read data is captured beside each macro, and the tag compare gives hit or miss.
+   * - 3
+     - resolver
+     - The bitmap words are masked by the command's sectors and the entry's chain depth, and the priority encoders give the owner of each sector. A miss enters the punt queue at the end of this cycle.
+   * - 4
+     - splitter
+     - Run boundaries and their prefix count. The context record is formed.
+   * - 5
+     - splitter
+     - The compaction network places run *k* of the pass in slot *k*. The context record is written.
+   * - 6
+     - splitter
+     - Extent selection and adders give the physical sector and the buffer address of each slot.
+   * - 7
+     - splitter
+     - Sub-read output register, ``sub_valid`` high.
+
+The first sub-read of a command leaves in cycle 7, one cycle inside the hard budget of 8 cycles that the interface states. This rests on the serializer bypass. When the pass buffer is empty, slot 0 goes from the adders straight into the sub-read output register, and the other slots of the pass enter the pass buffer and leave behind it, one per cycle. Without the bypass the pass would be written into the buffer at the end of cycle 6 and ``sub_valid`` would rise in cycle 8. While a pass drains, the next pass is formed in the adders' output register, so one sub-read can leave in every cycle.
+
+Pass control
+~~~~~~~~~~~~
+
+One pass yields up to ``SLOTS`` sub-reads. The first pass of a command carries runs 0 to ``SLOTS`` − 1, the second the next ``SLOTS`` runs, and so on, so a command of 64 runs takes four passes at ``SLOTS`` = 16. The extent records travel with their command from cycle 2 to cycle 6 and are held in the splitter for the further passes. The splitter takes the next command only after the last pass of the current one has been formed.
+
+Hold
+~~~~
+
+The pipeline has a single hold. The splitter raises it when it cannot take the record in R4 at the next edge, because R5 is still busy with further passes or the compaction stage and pass buffer are full. The resolver passes it on unchanged. The intake then holds its capture stage, its read stage (R2), the intake register (R1) and the skid buffer. The capture stage also holds a miss while the punt queue is full. Every hold is an OR of registered conditions, because it steers the memory address in the same cycle.
+
+Bubbles are not squeezed out. While the hold is high every stage ahead of the splitter keeps its contents, empty or not. Squeezing would make each stage's hold depend on the valid bits of all later stages, a chain too deep for one cycle at 850 MHz. In steady operation the pipeline is full and nothing is lost.
+
+Read replay
+~~~~~~~~~~~
+
+The macros drive unknown data on ``rd_out`` in any cycle that follows a cycle without a read. A read is therefore issued only for a command whose data has a register to land in. The read issued in cycle *t* is for the command that will be in R2 in cycle *t* plus 1. When R2 holds, the address multiplexer selects R2's own command and reads its entry again, and otherwise it selects the command in R1. A fill or sweep write takes the single port of the memories, so a write in cycle *t* leaves R2 without data in the next cycle, and R2 holds for a replayed read. A command always uses the data of its last read.
+
+Contexts and completions
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every accepted command takes the next of 64 contexts in cycle 1, in allocation order, and ``cmd_ready`` falls before a command could arrive with no context left. Every command passes R4 and R5 exactly once, misses and rejected commands too. The context record (host tag, status and sub-read count) is formed in cycle 4, when the range check, hit or miss and the run total are all known, and is written in cycle 5 through the context memory's write port, one command per cycle in command order. The outstanding count is loaded with the run total in the same cycle. Because the first sub-read leaves in cycle 7 at the earliest, the count is in place before any of its completions can arrive. The backend error bit of each context is kept in flops.
+
+A sub-read completion decrements its context's count in the cycle after its handshake. A context is done when its count is zero, which is at once for a punted or rejected command, since its count is loaded as zero and a punt enters the punt queue before its record reaches R4. The head context retires when it is done, and its record is read from the context memory and leaves as a read completion, one per cycle. The match of completions, the clear of counts and the head retire close in one cycle across all 64 contexts.
+
+Misses and fills
+~~~~~~~~~~~~~~~~
+
+A miss leaves the pipeline at the end of cycle 3 into the punt queue of four entries, and its record continues to R4 with status punted. The fill sequencer writes one memory word per cycle as the interface gives, and no command read is issued in a cycle with a fill write. After ``rst_n`` the intake sweeps zero into all 256 tag words.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Contents
+     - Macro
+     - Size (um)
+     - Count
+     - Instances
+     - Word
+   * - bitmap words
+     - ``fakeram_256x128``
+     - 16.72 x 84
+     - 4
+     - ``u_bitmap_0`` to ``u_bitmap_3``
+     - the bitmaps of two layers, as in the interface
+   * - extent records
+     - ``fakeram_256x128``
+     - 16.72 x 84
+     - 4
+     - ``u_extent_0`` to ``u_extent_3``
+     - the extent records of two layers, as in the interface
+   * - window tags
+     - ``fakeram7_256x32``
+     - 8.36 x 42
+     - 1
+     - ``u_tag``
+     - tag, chain depth and valid, as in the interface
+   * - command contexts
+     - ``fakeregfile_64x64``, two ports
+     - 8.36 x 28
+     - 1
+     - ``u_context``
+     - host tag, status and sub-read count (25 of 64 bits)
+
+The sizes are those of the macros' LEF views in the kit. Each wrapper places the BIST input multiplexer in front of its macro. The collar's read-data compare hangs on the same read path as the capture register and the tag compare and adds no gate in series with them.
+
+The kit's simulation models OR the write data into the word, and the register file's model has ports that differ from its LEF. The project's models in ``model/`` follow the LEF ports, replace the word on a write, and drive unknown data after a cycle without a read, as the kit's models do.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 1.176 ns, 10 ns in scan shift
+     - datapath, scoreboard, BIST engine, memories, counters and status
+   * - ``apb_pclk``
+     - 10 ns
+     - APB side of the register file
+   * - ``jtag_tck``
+     - 40 ns
+     - test access port
+
+The three clocks are asynchronous to each other. Single bits cross through ``srr_sync``, two flops on the receiving clock. Multi-bit values cross through a request and acknowledge handshake whose data are held stable until the acknowledge. APB accesses to ``clk``-domain registers, BIST starts with their masks from APB and from the TAP, and the BIST status read by both sides cross this way. The constraints bound each crossing path to one ``clk`` period and check no hold between unrelated clocks, each with its written reason.
+
+Large enabled register banks (the pass buffer, the extent pipeline registers, the BIST engine while idle, the counters) are clocked through ``srr_clock_gate``, which wraps ``ICGx1_ASAP7_75t_R``. Each enable is a shallow function of registers.
+
+Resets
+------
+
+``rst_n`` and ``apb_presetn`` each enter an ``srr_reset_sync``, which synchronizes both assertion and release to its clock, so that every output changes on a clock edge. The synchronizer has two outputs. The first clears the registered ready and valid outputs of the domain (``cmd_ready``, ``fill_ready``, ``subcpl_ready``, ``punt_valid``, ``sub_valid`` and ``cpl_valid``, or ``apb_pready``), and the second clears the rest of the domain one cycle later. A port therefore takes no transfer while the logic behind it is in reset, and no output is gated by an asynchronous signal. The logic uses synchronous resets, because the ASAP7 scan flops have no asynchronous reset.
+
+``jtag_trst_n`` clears the TAP directly through the asynchronous clear of its flops, which are off the scan chains, so that the controller follows ``jtag_tms`` from the first ``jtag_tck`` edge after the release. In test mode ``scan_mode`` bypasses each reset synchronizer to its port. What each reset clears, what the other domains see and the minimum lengths are given in the interface.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - ``clk`` period
+     - Use
+   * - ``func``
+     - 0
+     - 0
+     - 1.176 ns
+     - functional operation, BIST engine idle
+   * - ``shift``
+     - 1
+     - 1
+     - 10 ns
+     - scan shift, ``clk`` and ``apb_pclk`` in phase from one tester waveform
+   * - ``capture``
+     - 1
+     - 0
+     - 1.176 ns
+     - at-speed capture, reset synchronizers bypassed to their ports
+   * - ``bist``
+     - 0
+     - 0
+     - 1.176 ns
+     - BIST engine active on all ten macros
+
+``apb_pclk`` runs at 10 ns and ``jtag_tck`` at 40 ns in every mode.
+
+Test
+----
+
+Scan
+~~~~
+
+The design has full scan with 16 chains, from ``scan_in[k]`` to ``scan_out[k]``, stitched in placement order after global placement. At the estimate of about 10,000 scan flops a chain holds about 625 flops, so the limit of 2% allows the longest and the shortest chain to differ by 12 flops. One load then takes 625 shift cycles, or 6.25 us at 10 ns. The macro row and the keep-out break the placement order, and the stitching balances the chains across them.
+
+A lockup latch (``DLLx1_ASAP7_75t_R``) is placed wherever a chain passes between ``clk`` and ``apb_pclk`` or between skew groups. The TAP (controller, instruction register and data registers, all on ``jtag_tck``), the reset synchronizers and the lockup latches stay off the chains, because the TAP and the synchronizers keep control of test access during scan. The macros are tested by BIST. The clock gates have their test enable on ``scan_en``, so every gate is open in shift.
+
+BIST
+~~~~
+
+The engine runs March C- with a solid and then a checkerboard background on every macro in the mask at once. March C- has ten operations per word (one, two, two, two, two and one in its six elements), so one background takes 10 *N* cycles and both take 20 *N*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - 256-word macros
+     - Context memory (64 words)
+   * - two backgrounds of March C-
+     - 5,120 cycles
+     - 1,280 cycles
+   * - final clear of the tag words
+     - 256 cycles
+     -
+   * - total, all ten in parallel
+     - 5,376 cycles
+     -
+
+A run of all ten macros thus takes 5,376 ``clk`` cycles plus a few cycles for the start crossing and the last read compare, about 27% of the limit of 19,999 cycles. The testbench figure ``bist_cycles`` is counted from a start accepted on an idle block, because a pending start waits for every command to complete, which depends on the backend.
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+The completion order, the punt and refill of a window and fills that meet reads in flight are model-checked in two Murphi models. One model covers the messages on the six ports and BIST starts, at two windows, two contexts and two sub-reads per command. The other steps the intake, the tag read, fill writes, the hold and read replay cycle by cycle with their tables. Both check ownership of contexts, the data that each command sees, completion order and deadlock. ``make model`` runs them outside CI, and each counterexample becomes a testbench case.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The core is 1.5 times as wide as it is high. Its size follows from the areas below at 54% utilization of the core less the keep-out, with the macros counted as placed area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - standard cells, estimate
+     - 9,000
+   * - eight ``fakeram_256x128`` (8 x 16.72 x 84)
+     - 11,235.8
+   * - ``fakeram7_256x32`` (8.36 x 42)
+     - 351.1
+   * - ``fakeregfile_64x64`` (8.36 x 28)
+     - 234.1
+   * - core less keep-out, 20,821 / 0.54
+     - 38,557
+   * - core, with the keep-out of 25 x 25 um
+     - 39,182
+
+The standard-cell estimate counts about 10,000 scan flops at 0.36 um2 (``SDFHx1``) and 40,000 other cells at 0.09 um2, together 7,200 um2, with hold buffers at the macro inputs and the 8 to 24% that placement, the clock tree and repair add. A core of 39,182 um2 at 1.5 to 1 is 242.4 x 161.6 um, rounded to 242 x 162 um (39,204 um2, 54.0%). The outline is fixed from the measured area at the first full pass.
+
+A keep-out of 25 x 25 um at the north-east corner holds the chip's process and thermal monitor. It has no cells, no rows and no block metal on M1 to M7. The M8 and M9 supply mesh continues over it.
+
+Macro row
+~~~~~~~~~
+
+The eight 256x128 macros stand in one row along the north edge, west of the keep-out, from y = 78 um to the top. Each macro has all its signal pins on M4 along one side, the west side in R0, and obstructs M1 to M4 only. The two macros of a pair stand in MY and R0 so that their pins face a shared channel, and pairs stand back to back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From west
+     - Instance
+     - Layers
+     - Orientation
+     - Pins face
+   * - 1
+     - ``u_tag``
+     - tags
+     - MY
+     - east, into a channel of its own
+   * - 2
+     - ``u_extent_0``
+     - 0, 1
+     - MY
+     - east
+   * - 3
+     - ``u_extent_1``
+     - 2, 3
+     - R0
+     - west
+   * - 4
+     - ``u_bitmap_0``
+     - 0, 1
+     - MY
+     - east
+   * - 5
+     - ``u_bitmap_1``
+     - 2, 3
+     - R0
+     - west
+   * - 6
+     - ``u_bitmap_2``
+     - 4, 5
+     - MY
+     - east
+   * - 7
+     - ``u_bitmap_3``
+     - 6, 7
+     - R0
+     - west
+   * - 8
+     - ``u_extent_2``
+     - 4, 5
+     - MY
+     - east
+   * - 9
+     - ``u_extent_3``
+     - 6, 7
+     - R0
+     - west
+
+The channel width follows from the pins. A 256x128 macro has 266 signal pins (128 read data, 128 write data, 8 address, write enable, chip enable and clock) on M4 at a pitch of 0.288 um, six M4 tracks. The two macros of a pair put 532 nets into their channel, and all of them run south to the channel mouth. Their pins stand at the same heights, so each macro's pins turn onto vertical tracks in its own half of the channel. M3 (0.036 um), M5 (0.048 um) and M7 (0.064 um) give 27.8, 20.8 and 15.6 tracks per um, 64.2 in all. With 30% kept for the M5 straps, vias and pin access, 532 nets need 532 / (0.7 x 64.2) = 11.8 um, and the channel is 12 um wide. The tag macro's 75 signal pins need 1.7 um by the same rule, and its channel is about 2 um. The row is then 8.36 + 2 + 4 x (2 x 16.72 + 12) = 192.1 um long, which leaves 24.9 um of the 217 um west of the keep-out for halos.
+
+The read data leaves at the bottom of each pin edge (the lowest 37 um) and is captured at the channel mouths. The context memory stands in R0 against the east edge directly below the keep-out (x from 233.6 to 242 um, y from 109 to 137 um), with its pins facing west towards the scoreboard.
+
+Below the row the logic flows from west to east. The intake and tag compare lie by the west pins, the resolver and compaction network under the bitmap pairs, the extent adders and serializer under the eastern extent pair, and the scoreboard by the east pins. The register file, BIST engine and TAP lie along the south edge by their pins. The 1,024 bits of bitmap and extent data that fan into the compaction network and the extent adders are the block's worst congestion.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Span
+     - Average pitch
+   * - west
+     - command, fill, punt
+     - 390
+     - below the macro row, y from 0 to 78 um, on M4
+     - 0.20 um
+   * - east
+     - sub-read, sub-read completion, read completion
+     - 198
+     - below the context memory, y from 0 to 109 um, on M4
+     - 0.55 um
+   * - south
+     - ``clk``, ``rst_n``, APB, TAP, scan
+     - 126
+     - the whole edge on M5, ``clk`` at the middle (x = 121 um)
+     - 1.9 um
+
+Signals route on M1 to M7, and M8 and M9 carry supply only. Because the macros obstruct M1 to M4 alone, M5 to M7 are free for routing over them.
+
+Power grid
+----------
+
+Followpins on M1 and M2 feed the cell rows. Straps on M5 and M6 cross the core and the macros, where M5 meets the macros' supply stripes on M4. A mesh on M8 and M9 takes the bumps. Each rail's bumps stand on a 50 um grid of their own, and the VSS grid is offset from the VDD grid by 25 um in x and y, so no point of the core is more than 35.4 um from a bump of either rail. The core holds about 39,204 / 2,500 = 15.7 bumps of each rail. Each bump feeds the M9 straps under its whole pad footprint, not a single point.
+
+The limit is 3% of 0.63 V, 18.9 mV, on each rail at the SS corner. It must hold at 1.25 times the worse of two loads, the sustained read workload and BIST on all macros at once, and also in scan shift at the same factor. Static drop is proportional to the load, so the limit equals 15.1 mV (2.4%) at the load itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Macros
+     - Logic
+   * - sustained workload
+     - ten at full rate, 10 x 2.5 mW = 25 mW
+     - from the activity of the workload run
+   * - BIST on all macros
+     - ten at full rate, 25 mW
+     - from the activity of a BIST run
+   * - scan shift
+     - ten at most at 100 MHz, 10 x 0.29 mW = 2.9 mW (estimate)
+     - from the activity of the shift simulation
+
+In the workload, nine macros are read in every cycle and the context memory is written and read once per command, so both loads carry all ten macros. The macros alone draw 1.25 x 25 mW / 0.63 V = 49.6 mA on each rail, about 3.2 mA per bump. The macro power is the requirements' figure of 2.5 mW, which stands in for the typical-only views, so every IR figure of this block is an estimate. The sign-off ``ir`` check covers the workload, and the project's IR script covers BIST and scan shift.
+
+Timing budgets
+--------------
+
+The setup uncertainty is 35 ps, the hold uncertainty 8 ps and on-chip variation 5% on cell and net delays. Port delays are referenced to the mean clock arrival at the port registers, so what is left for the logic at a port register is the period less the port's budget and the setup uncertainty, divided by 1.05 for the late derate. This covers the input buffer, at most two gate levels, the wire and the setup of the register, or, for an output, the clock to output of the register, the wire and the port load of 5 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock period
+     - Budget
+     - Left
+     - After derate
+   * - west
+     - 1,176 ps
+     - 470 ps
+     - 671 ps
+     - 639 ps
+   * - east
+     - 1,176 ps
+     - 640 ps
+     - 501 ps
+     - 477 ps
+   * - scan, in ``func`` and ``capture``
+     - 1,176 ps
+     - 530 ps (45%)
+     - 611 ps
+     - 582 ps
+   * - scan, in ``shift``
+     - 10 ns
+     - 4.5 ns (45%)
+     - 5,465 ps
+     - 5,205 ps
+   * - APB
+     - 10 ns
+     - 4.5 ns (45%)
+     - 5,465 ps
+     - 5,205 ps
+   * - ``jtag_tms``, ``jtag_tdi``
+     - 40 ns
+     - 18 ns (45%)
+     - 21,965 ps
+     - 20,919 ps
+   * - ``jtag_tdo``, ``jtag_tdo_en``
+     - 40 ns
+     - 18 ns (45%)
+     - 1,965 ps
+     - 1,871 ps
+
+The TAP outputs change on the falling edge of ``jtag_tck``, so they have half a period, 20 ns, less the 18 ns budget.
+
+The macro views are characterized at the typical corner alone (0.7 V, 25 C) and are used at both sign-off corners with a derate of 10% on their delays. Every figure below rests on those views and is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro path
+     - Figure
+   * - clock to ``rd_out``, late
+     - 218 x 1.10 = 240 ps
+   * - clock to ``rd_out``, early
+     - 218 x 0.90 = 196 ps
+   * - ``rd_out`` to the capture register and tag compare
+     - 1,176 − 35 − 240 = 901 ps, less the register's setup
+   * - register to macro input
+     - 1,176 − 35 − 50 = 1,091 ps
+   * - minimum path to a macro input
+     - 50 + 8 = 58 ps beyond the clock skew
+
+The minimum path calls for hold buffers at the macro inputs, of which there are 1,288 (138 on each 256x128 macro, 42 on the tag memory and 142 on the context memory). The read data of cycle 2 feeds both the capture registers and the tag compare, whose hit flag must settle within the 901 ps.
+
+SLVT cells make up at most 28% of the cells, and LVT cells are unrestricted.
+
+Size
+----
+
+``SLOTS`` sets the size. Each slot adds a 64-way selection of its run's start, length and owner, an eight-way extent selection, the adders for the physical sector and the buffer address, and an entry of the pass buffer, so the cell count grows about linearly with it. Any value from 8 to 24 is accepted. The value is chosen at the first synthesis to come nearest to 50,000 placed cells, and the limit of 100,000 cells is a ceiling only. The figures below are filled from the first synthesis and the first placed run, as recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``SLOTS``
+     - Cells after synthesis
+     - Cells after placement
+     - Standard-cell area
+     - Utilization
+     - Run
+   * - 16
+     - not yet run
+     - not yet run
+     - not yet run
+     - not yet run
+     - first synthesis and first placement
