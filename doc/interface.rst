@@ -522,7 +522,7 @@ Ordering where requests meet
    * - Requests
      - Outcome
    * - a fill and commands to the same index
-     - A command accepted after the cycle in which the last beat of a fill was accepted sees the new entry. A command accepted earlier sees the old entry or an invalid one, which is free. It never sees a mix of old and new words, because all nine words of an entry are read in one cycle.
+     - A command accepted after the cycle in which the last beat of a fill was accepted sees the new entry. A command accepted earlier sees the old entry, an invalid one or the new one, which is free, because a read held across a fill write is issued again. It never sees a mix of old and new words, because all nine words of an entry are read in one cycle.
    * - a fill and a BIST start
      - The fill in progress finishes and BIST then runs. A header offered after the start is accepted waits until BIST ends. BIST leaves every entry invalid, so firmware refills afterwards.
    * - a sub-read completion and the retire of its context
