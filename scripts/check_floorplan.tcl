@@ -1,5 +1,13 @@
 set database [expr {[info exists ::env(FLOORPLAN_DB)] ? $::env(FLOORPLAN_DB) : "build/pd/3_place.odb"}]
-set flow_config [expr {[info exists ::env(FLOW_CONFIG)] ? $::env(FLOW_CONFIG) : "flow/config.mk"}]
+set flow_config ""
+if {[info exists ::env(FLOW_CONFIG)]} {
+  set flow_config $::env(FLOW_CONFIG)
+} elseif {[file exists design.json]} {
+  package require json
+  set stream [open design.json]
+  set flow_config [dict get [json::json2dict [read $stream]] flow config]
+  close $stream
+}
 set unstitched_allowed [expr {[info exists ::env(SCAN_UNSTITCHED)] && $::env(SCAN_UNSTITCHED) eq "1"}]
 
 set passed 0
@@ -108,9 +116,11 @@ verdict [expr {$utilization <= $utilization_bound}] utilization \
 # pin sides
 set edge_slack [expr {round(1.0 * $dbu)}]
 set macro_row_bottom [$die yMax]
+set context_bottom $ky0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
-    set macro_row_bottom [expr {min($macro_row_bottom, [[$inst getBBox] yMin])}]
+  switch [[$inst getMaster] getName] {
+    fakeram_256x128 { set macro_row_bottom [expr {min($macro_row_bottom, [[$inst getBBox] yMin])}] }
+    fakeregfile_64x64 { set context_bottom [expr {min($context_bottom, [[$inst getBBox] yMin])}] }
   }
 }
 set misplaced {}
@@ -135,8 +145,8 @@ foreach bterm [$block getBTerms] {
     }
   } elseif {[string match sub_* $name] || [string match subcpl_* $name] || [string match cpl_* $name]} {
     set wanted east
-    if {[$box yMax] > $ky0} {
-      lappend misplaced "$name beside the keep-out"
+    if {[$box yMax] > $context_bottom} {
+      lappend misplaced "$name above the context memory"
     }
   }
   if {$side ne $wanted} {
@@ -203,8 +213,9 @@ foreach inst $ordered {
   if {![$inst isPlaced]} {
     lappend faults "$name unplaced"
   }
-  if {[[$inst getBBox] xMax] > $kx0 || [[$inst getBBox] yMin] != [[[lindex $ordered 0] getBBox] yMin]} {
-    lappend faults "$name out of the row west of the keep-out"
+  if {[[$inst getBBox] xMax] > $kx0 || [[$inst getBBox] yMax] < [$core yMax] - round(2.0 * $dbu)
+      || [[$inst getBBox] yMin] != [[[lindex $ordered 0] getBBox] yMin]} {
+    lappend faults "$name out of the row along the north edge west of the keep-out"
   }
   incr index
 }
@@ -229,6 +240,17 @@ foreach inst $context_macros {
   if {[[$inst getBBox] yMax] > $ky0 || [$core xMax] - [[$inst getBBox] xMax] > round(5.0 * $dbu)} {
     lappend faults "[$inst getName] not against the east edge below the keep-out"
   }
+}
+set order {}
+foreach inst [concat $tag_macros $ordered] {
+  if {![regexp {u_(tag|extent_\d|bitmap_\d)\W} [$inst getName] -> wrapper]} {
+    set wrapper "[$inst getName] (unknown)"
+  }
+  lappend order $wrapper
+}
+set planned {tag extent_0 extent_1 bitmap_0 bitmap_1 bitmap_2 bitmap_3 extent_2 extent_3}
+if {$order ne $planned} {
+  lappend faults "row from west is [join $order " "], planned [join $planned " "]"
 }
 verdict [expr {[llength $faults] == 0}] macros/orientation "[llength $faults] faults[expr {[llength $faults] ? ": [some $faults]" : ""}]"
 
