@@ -1,5 +1,11 @@
+# the flow reads a copy of this file from its results folder, so the shared parts may lie under the project's root
+set constraints [file dirname [info script]]
+if {![file exists [file join $constraints clocks.tcl]]} {
+  set constraints constraints
+}
+
 set clk_period 1176
-source [file join [file dirname [info script]] clocks.tcl]
+source [file join $constraints clocks.tcl]
 
 # Scan is held off as in func. The bist engine runs its march on all ten memories through the memory
 # input multiplexers and collar compares, whose selects are registers and so are timed in func as well.
@@ -7,7 +13,7 @@ source [file join [file dirname [info script]] clocks.tcl]
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
-source [file join [file dirname [info script]] ports.tcl]
+source [file join $constraints ports.tcl]
 
 set apb_with_core 0
-source [file join [file dirname [info script]] crossings.tcl]
+source [file join $constraints crossings.tcl]

@@ -1,13 +1,19 @@
+# the flow reads a copy of this file from its results folder, so the shared parts may lie under the project's root
+set constraints [file dirname [info script]]
+if {![file exists [file join $constraints clocks.tcl]]} {
+  set constraints constraints
+}
+
 set clk_period 10000
-source [file join [file dirname [info script]] clocks.tcl]
+source [file join $constraints clocks.tcl]
 
 # Scan shift through the chains. The reset synchronizers are bypassed to their ports and every clock
 # gate is forced open by scan_en.
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
-source [file join [file dirname [info script]] ports.tcl]
+source [file join $constraints ports.tcl]
 
 # clk and apb_pclk shift in phase from one tester waveform, so paths between them are timed as synchronous
 set apb_with_core 1
-source [file join [file dirname [info script]] crossings.tcl]
+source [file join $constraints crossings.tcl]
