@@ -71,6 +71,16 @@ bist() {
   echo "bist: stuck cell in bitmap 2 detected"
 }
 
+# apb accesses at nominal clocks and at random clock ratios
+regfile() {
+  simulate regfile "$root/rtl/srr_pkg.sv" "$root/rtl/srr_regfile.sv" "$support/srr_clock_gate.sv" "$support/srr_sync.sv" \
+    "$root/tests/unit/srr_regfile_tb.sv" --top-module srr_regfile_tb
+  run regfile +nominal
+  for seed in $(seq 1 20); do
+    run regfile +seed="$seed"
+  done
+}
+
 for unit in $units; do
   "$unit"
 done
