@@ -81,6 +81,13 @@ regfile() {
   done
 }
 
+# idcode, bypass, bist scans and the start crossing under trst
+tap() {
+  simulate tap "$root/rtl/srr_pkg.sv" "$root/rtl/srr_tap.sv" "$support/srr_sync.sv" \
+    "$root/tests/unit/srr_tap_tb.sv" --top-module srr_tap_tb
+  run tap
+}
+
 for unit in $units; do
   "$unit"
 done
