@@ -1,0 +1,166 @@
+Protocol models
+===============
+
+Completion order, the punt and refill of a window, fills that meet reads in
+flight and BIST starts are checked in two Murphi models before the intake and
+scoreboard RTL is written. Both run with rumur, and their verifiers are
+compiled with ``cc -O2 -mcx16`` and run on four threads. ``make model`` builds
+and runs them into ``build/model/`` and fails on any error or on a run longer
+than five minutes. ``make model-counterexamples`` reverts each rule below in a
+copy of its model and fails unless the counterexample still appears.
+
+Message model
+-------------
+
+``model/srr_messages.m`` holds the messages on the command, fill, punt,
+sub-read, sub-read completion and read completion ports, and BIST starts from
+APB and the TAP. A message that a state does not expect stops the run. The
+queue engine sends commands for four host tags to either window. Firmware takes
+each punt, fills the window with nine beats and issues the command again,
+working on one punt at a time. The backend takes sub-reads and completes each
+exactly once, in any order.
+
+The model checks that a context is held by one command, that sub-reads are
+outstanding only on a context that is still counting, that no completion is a
+stray, that a hit never sees a mix of old and new words, that a command accepted
+after a fill ends hits the new entry, that read completions leave in command
+order, and that no state is stuck.
+
+Pipeline model
+--------------
+
+``model/srr_pipeline.m`` steps the intake one ``clk`` cycle per rule: the skid
+buffer and intake register, the cycle 1 read of the nine memories, the cycle 2
+capture and the cycle 3 stage. A hit in cycle 3 can stall the pipe for the
+splitter (a further pass or ``sub_ready`` low) and a miss stalls it while the
+punt queue is full. A fill write takes the single port for one cycle and no
+read is issued then. The memories drive unknown data after a cycle without a
+read, so during a stall the command in cycle 2 repeats its read every cycle and
+the command in cycle 1 reads only once the stall ends. Memory words are fill
+version numbers per window.
+
+The model checks that cycle 2 never captures unknown data, that a hit never sees
+a mix of versions, that a command accepted after the last beat of a fill sees
+the new entry, that commands keep their order, and that from every state the
+pipe can drain.
+
+Sizes and results
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Size
+     - States
+     - Run time
+   * - ``srr_messages``
+     - 2 windows, 2 contexts, 2 sub-reads a command, 4 host tags, 2 commands
+       between intake and tag compare, punt queue of 1
+     - 5,399,119
+     - 46 s
+   * - ``srr_pipeline``
+     - 2 windows, skid buffer and 3 stages, punt queue of 1, 4 versions a
+       window
+     - 349,384
+     - 46 s, with the drain check
+
+The punt queue is one entry deep in both models against four in the design,
+because every finding below occurs at any finite depth.
+
+What the models leave out
+-------------------------
+
+Neither model covers range errors, backend errors, resets or the post-reset tag
+sweep. The message model gives each window its own index, so eviction by
+another window on the same index is not covered. Its intake is untimed, and
+the final tag write of a fill is part of the ninth beat.
+The pipeline model leaves out BIST and the stages after cycle 3, which appear
+only as the splitter stall. Its fill register takes a beat only when empty, so
+back-to-back fill beats are not covered, and a mix of words four fills apart
+would not be seen.
+
+Findings
+--------
+
+Each finding is kept in its model behind a switch constant that is true in the
+design. ``BIST_STARTS`` false removes BIST starts, to show a deadlock without
+BIST. The testbench case named for each finding reproduces its counterexample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Switch set false
+     - Counterexample
+     - Rule of the design
+   * - ``PUNTS_TAKEN_FREELY`` and ``BIST_STARTS``
+     - Firmware holds the punt of A, fills its window and waits to issue A
+       again. The punt of B fills the punt queue, C misses and stalls cycle 3,
+       D takes the last context, and ``cmd_ready`` stays low for ever.
+     - Firmware takes a punt from the port without waiting for any of its own
+       fills or commands to be accepted.
+   * - ``PUNTS_TAKEN_FREELY``
+     - A BIST start is pending while firmware waits to send a fill header and a
+       miss is stalled behind a full punt queue. The header is refused, the
+       stalled context is never done and BIST never begins.
+     - The same rule, and a punted context is done once its punt is in the
+       punt queue.
+   * - ``BIST_WAITS_FOR_FILL``
+     - BIST starts after the seventh data beat of a fill. The last beat and the
+       final tag write follow the March test, and the entry is valid with March
+       data in seven of its eight words.
+     - A pending start waits until the fill sequencer is between fills, and a
+       fill header is refused while a start is pending.
+   * - ``FILL_WAITS_FOR_STALL``
+     - The punt queue is full and cycle 3 holds a miss. A fill beat is written
+       in the last stall cycle, so the repeated read is lost and cycle 2
+       captures unknown data when ``punt_ready`` rises.
+     - A fill write waits while the pipe is stalled.
+   * - ``FILL_BEFORE_READ``
+     - With reads ahead of writes, a steady command stream delays the final
+       tag write of a fill, and a command accepted after the ninth beat misses.
+     - A pending fill write takes the port ahead of the read of a new command.
+
+Testbench cases:
+
+* case ``punt_storm_during_reissue``: firmware serves one punt at a time while
+  the queue engine sends misses to the other window every cycle, enough to fill
+  the four-entry punt queue during a fill and the reissue that follows. Every
+  host tag gets a punted completion and later an ok completion, in command
+  order, and the run ends with no context in use.
+* case ``bist_start_with_punt_queue_full``: with the punt queue full and a miss
+  stalled in cycle 3, BIST is started from APB and the TAP in the same cycle
+  just before firmware sends a fill header. ``fill_ready`` stays low for the
+  header until BIST is done, punts are still taken, the TAP's start runs, the
+  ignored flag is set, and the fill and reissue then complete.
+* case ``fill_during_bist_start``: BIST is started from APB after the seventh
+  data beat of a fill. The last beat is accepted, BIST begins after the final
+  tag write, and a command for that window after BIST is punted.
+* case ``fill_beat_during_punt_stall``: ``punt_ready`` is held low until a miss
+  stalls cycle 3 with a command in cycle 2 and a fill beat waiting. When
+  ``punt_ready`` rises, the command in cycle 2 resolves from known data and the
+  fill beat is written after the stall.
+* case ``command_after_last_fill_beat``: commands for one window are sent every
+  cycle while its fill is written. The command accepted in the cycle after the
+  ninth beat hits the new entry, and every command before it sees the old entry
+  or a miss.
+
+Decisions for the specification
+-------------------------------
+
+The models rest on these rules, which the specification must state:
+
+* Firmware takes punts from the port independently of the command and fill
+  ports. It must expect a reissued command to be punted again, because a later
+  fill of the same window or a BIST run can empty the entry before the command
+  reads it. It must refill on every punt rather than trust its own copy of the
+  table, because a BIST run started from the TAP empties the table without its
+  knowledge.
+* A punted command gives a read completion with status punted, and its
+  reissue gives a second completion for the same host tag, each in command
+  order.
+* During a stall the command in cycle 2 repeats its read every cycle, and the
+  command in cycle 1 issues its read in the cycle the stall ends. A fill write
+  holds cycle 1 for one cycle, so it leaves a bubble in cycle 2.
+* ``cmd_ready`` and ``fill_ready`` are registered, so the intake uses a skid
+  buffer of one command.

@@ -1,0 +1,306 @@
+-- one rule firing is one clk cycle
+-- left out: the post-reset tag sweep, range errors, BIST and stages 4 to 7,
+-- which appear only as the splitter stall. The fill register takes a beat only
+-- when empty, and versions wrap after four fills of a window.
+
+const
+  WINDOWS: 2;
+  DATA_WORDS: 8;
+  PUNT_DEPTH: 1;
+  VERSIONS: 4;
+  SEQUENCES: 4;
+
+  -- a pending fill write waits while the pipe is stalled
+  FILL_WAITS_FOR_STALL: true;
+
+  -- a pending fill write takes the port ahead of the read of a new command
+  FILL_BEFORE_READ: true;
+
+type
+  window_t: 0..WINDOWS-1;
+  version_t: 0..VERSIONS-1;
+  sequence_t: 0..SEQUENCES-1;
+  word_t: 1..DATA_WORDS;
+
+  -- beat 10 is the final tag write with valid set
+  beat_t: 1..DATA_WORDS+2;
+
+  entry_t: record
+    window_valid: boolean;
+    tag_version: version_t;
+    word: array [word_t] of version_t;
+  end;
+
+  read_t: record
+    unknown: boolean;
+    data: entry_t;
+  end;
+
+  command_t: record
+    full: boolean;
+    window: window_t;
+    sequence: sequence_t;
+    expect_valid: boolean;
+    expect: version_t;
+  end;
+
+  stage3_t: record
+    full: boolean;
+    window: window_t;
+    sequence: sequence_t;
+    hit: boolean;
+  end;
+
+  fill_t: record
+    full: boolean;
+    window: window_t;
+    version: version_t;
+    beat: beat_t;
+  end;
+
+var
+  table: array [window_t] of entry_t;
+  read_out: read_t;
+
+  skid: command_t;
+  stage1: command_t;
+  stage2: command_t;
+  stage3: stage3_t;
+
+  punt_count: 0..PUNT_DEPTH;
+  fill: fill_t;
+  cmd_ready: boolean;
+
+  next_sequence: sequence_t;
+  out_sequence: sequence_t;
+
+  firmware_beat: beat_t;
+  firmware_window: window_t;
+  last_version: array [window_t] of version_t;
+  fresh_valid: array [window_t] of boolean;
+  fresh: array [window_t] of version_t;
+
+procedure clear_command(var c: command_t);
+begin
+  undefine c;
+  c.full := false;
+end;
+
+procedure forget_window(var c: command_t; w: window_t);
+begin
+  if c.full & c.window = w then
+    c.expect_valid := false;
+    undefine c.expect;
+  endif;
+end;
+
+startstate
+begin
+  for w: window_t do
+    table[w].window_valid := false;
+    table[w].tag_version := 0;
+    for k: word_t do
+      table[w].word[k] := 0;
+    endfor;
+    last_version[w] := 0;
+    fresh_valid[w] := false;
+    undefine fresh[w];
+  endfor;
+  undefine read_out;
+  read_out.unknown := true;
+  clear_command(skid);
+  clear_command(stage1);
+  clear_command(stage2);
+  undefine stage3;
+  stage3.full := false;
+  punt_count := 0;
+  undefine fill;
+  fill.full := false;
+  cmd_ready := true;
+  next_sequence := 0;
+  out_sequence := 0;
+  firmware_beat := 1;
+  undefine firmware_window;
+end;
+
+ruleset cmd_valid: boolean; cmd_window: window_t;
+        fill_valid: boolean; header_window: window_t;
+        split_busy: boolean; punt_ready: boolean do
+  rule "clock cycle"
+    (cmd_valid | cmd_window = 0)
+    & ((fill_valid & firmware_beat = 1) | header_window = 0)
+  ==>
+  var
+    stall: boolean;
+    write: boolean;
+    read: boolean;
+    read_window: window_t;
+    advance1: boolean;
+    take_cmd: boolean;
+    take_fill: boolean;
+    incoming: command_t;
+    new_read: read_t;
+    w: window_t;
+  begin
+
+    -- global stall from the splitter and the punt queue
+    stall := stage3.full
+           & ((stage3.hit & split_busy) | (!stage3.hit & punt_count = PUNT_DEPTH));
+
+    -- single memory port
+    write := fill.full
+           & (!stall | !FILL_WAITS_FOR_STALL)
+           & (FILL_BEFORE_READ | stall | !stage1.full);
+    read := false;
+    undefine read_window;
+    advance1 := false;
+    if !write then
+      if stall then
+        if stage2.full then
+          read := true;
+          read_window := stage2.window;
+        endif;
+      elsif stage1.full then
+        read := true;
+        read_window := stage1.window;
+        advance1 := true;
+      endif;
+    endif;
+
+    -- handshakes, judged on registered readies
+    take_cmd := cmd_valid & cmd_ready;
+    take_fill := fill_valid & !fill.full;
+    clear_command(incoming);
+    if take_cmd then
+      incoming.full := true;
+      incoming.window := cmd_window;
+      incoming.sequence := next_sequence;
+      incoming.expect_valid := fresh_valid[cmd_window];
+      if fresh_valid[cmd_window] then
+        incoming.expect := fresh[cmd_window];
+      endif;
+      next_sequence := (next_sequence + 1) % SEQUENCES;
+    endif;
+
+    -- cycle 3 leaves, cycle 2 captures
+    if !stall then
+      if stage3.full then
+        assert stage3.sequence = out_sequence "commands leave cycle 3 out of order";
+        out_sequence := (out_sequence + 1) % SEQUENCES;
+        if !stage3.hit then
+          punt_count := punt_count + 1;
+        endif;
+      endif;
+      undefine stage3;
+      stage3.full := false;
+      if stage2.full then
+        assert !read_out.unknown "cycle 2 captures unknown read data";
+        if read_out.data.window_valid then
+          for k: word_t do
+            assert read_out.data.word[k] = read_out.data.tag_version
+              "hit on a mix of old and new words";
+          endfor;
+        endif;
+        if stage2.expect_valid then
+          assert read_out.data.window_valid & read_out.data.tag_version = stage2.expect
+            "command accepted after a fill misses the new entry";
+        endif;
+        stage3.full := true;
+        stage3.window := stage2.window;
+        stage3.sequence := stage2.sequence;
+        stage3.hit := read_out.data.window_valid;
+      endif;
+      clear_command(stage2);
+    endif;
+
+    -- cycle 1 moves on only with its read issued
+    if advance1 then
+      stage2 := stage1;
+      clear_command(stage1);
+    endif;
+
+    -- intake register and skid buffer
+    if !stage1.full & skid.full then
+      stage1 := skid;
+      clear_command(skid);
+    endif;
+    if incoming.full then
+      if !stage1.full then
+        stage1 := incoming;
+      else
+        assert !skid.full "skid buffer overrun";
+        skid := incoming;
+      endif;
+    endif;
+    cmd_ready := !skid.full;
+
+    -- memory read at the edge, unknown after a cycle without one
+    undefine new_read;
+    new_read.unknown := true;
+    if read then
+      new_read.unknown := false;
+      new_read.data := table[read_window];
+    endif;
+    read_out := new_read;
+
+    -- fill write
+    if write then
+      w := fill.window;
+      if fill.beat = 1 then
+        table[w].window_valid := false;
+        table[w].tag_version := fill.version;
+      elsif fill.beat = DATA_WORDS + 2 then
+        table[w].window_valid := true;
+      else
+        table[w].word[fill.beat - 1] := fill.version;
+      endif;
+      if fill.beat = DATA_WORDS + 1 then
+        fill.beat := DATA_WORDS + 2;
+      else
+        undefine fill;
+        fill.full := false;
+      endif;
+    endif;
+
+    -- punt port
+    if punt_ready & punt_count > 0 then
+      punt_count := punt_count - 1;
+    endif;
+
+    -- fill port
+    if take_fill then
+      if firmware_beat = 1 then
+        firmware_window := header_window;
+        last_version[header_window] := (last_version[header_window] + 1) % VERSIONS;
+        fresh_valid[header_window] := false;
+        undefine fresh[header_window];
+        forget_window(skid, header_window);
+        forget_window(stage1, header_window);
+        forget_window(stage2, header_window);
+      endif;
+      fill.full := true;
+      fill.window := firmware_window;
+      fill.version := last_version[firmware_window];
+      fill.beat := firmware_beat;
+      if firmware_beat = DATA_WORDS + 1 then
+        fresh_valid[firmware_window] := true;
+        fresh[firmware_window] := last_version[firmware_window];
+        firmware_beat := 1;
+        undefine firmware_window;
+      else
+        firmware_beat := firmware_beat + 1;
+      endif;
+    endif;
+  end;
+endruleset;
+
+invariant "stages hold commands in order"
+  (stage3.full & stage2.full -> stage2.sequence = (stage3.sequence + 1) % SEQUENCES)
+  & (stage2.full & stage1.full -> stage1.sequence = (stage2.sequence + 1) % SEQUENCES)
+  & (stage1.full & skid.full -> skid.sequence = (stage1.sequence + 1) % SEQUENCES);
+
+invariant "skid buffer is used only behind a full intake register"
+  skid.full -> stage1.full;
+
+liveness "the pipe can drain"
+  !skid.full & !stage1.full & !stage2.full & !stage3.full;
