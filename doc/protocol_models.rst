@@ -30,14 +30,15 @@ Pipeline model
 --------------
 
 ``model/srr_pipeline.m`` steps the intake one ``clk`` cycle per rule: the skid
-buffer and intake register, the cycle 1 read of the nine memories, the cycle 2
-capture and the cycle 3 stage. A hit in cycle 3 can stall the pipe for the
-splitter (a further pass or ``sub_ready`` low) and a miss stalls it while the
-punt queue is full. A fill write takes the single port for one cycle and no
-read is issued then. The memories drive unknown data after a cycle without a
-read, so during a stall the command in cycle 2 repeats its read every cycle and
-the command in cycle 1 reads only once the stall ends. Memory words are fill
-version numbers per window.
+buffer, the intake register (R1), the read stage (R2) with its read of the nine
+memories, and the capture stage that holds the command and its data in cycle 3.
+The splitter hold is free in every cycle, and the capture stage also holds a
+miss while the punt queue is full. Held stages keep their contents, empty or
+not. A fill beat is written in the cycle after its handshake and takes the
+single port, and the last extent word is written together with the valid tag
+word. The memories drive unknown data after a cycle without a read, so a held
+R2 reads its entry again, and R2 also holds in the cycle after a fill write.
+Memory words are fill version numbers per window.
 
 The model checks that cycle 2 never captures unknown data, that a hit never sees
 a mix of versions, that a command accepted after the last beat of a fill sees
@@ -57,13 +58,13 @@ Sizes and results
    * - ``srr_messages``
      - 2 windows, 2 contexts, 2 sub-reads a command, 4 host tags, 2 commands
        between intake and tag compare, punt queue of 1
-     - 5,399,119
-     - 46 s
+     - 6,595,791
+     - 56 s
    * - ``srr_pipeline``
-     - 2 windows, skid buffer and 3 stages, punt queue of 1, 4 versions a
+     - 2 windows, skid buffer and 3 stages, punt queue of 1, 2 versions a
        window
-     - 349,384
-     - 46 s, with the drain check
+     - 739,608
+     - 73 s, with the drain check
 
 The punt queue is one entry deep in both models against four in the design,
 because every finding below occurs at any finite depth.
@@ -73,12 +74,10 @@ What the models leave out
 
 Neither model covers range errors, backend errors, resets or the post-reset tag
 sweep. The message model gives each window its own index, so eviction by
-another window on the same index is not covered. Its intake is untimed, and
-the final tag write of a fill is part of the ninth beat.
+another window on the same index is not covered, and its intake is untimed.
 The pipeline model leaves out BIST and the stages after cycle 3, which appear
-only as the splitter stall. Its fill register takes a beat only when empty, so
-back-to-back fill beats are not covered, and a mix of words four fills apart
-would not be seen.
+only as the splitter hold. Its versions wrap after two fills, which hides no
+mix, because every fill writes all nine words before the entry is valid.
 
 Findings
 --------
@@ -106,20 +105,17 @@ BIST. The testbench case named for each finding reproduces its counterexample.
      - The same rule, and a punted context is done once its punt is in the
        punt queue.
    * - ``BIST_WAITS_FOR_FILL``
-     - BIST starts after the seventh data beat of a fill. The last beat and the
-       final tag write follow the March test, and the entry is valid with March
-       data in seven of its eight words.
+     - BIST starts after the seventh data beat of a fill. The last beat, which
+       also sets the valid bit, follows the March test, and the entry is valid
+       with March data in seven of its eight words.
      - A pending start waits until the fill sequencer is between fills, and a
        fill header is refused while a start is pending.
-   * - ``FILL_WAITS_FOR_STALL``
-     - The punt queue is full and cycle 3 holds a miss. A fill beat is written
-       in the last stall cycle, so the repeated read is lost and cycle 2
-       captures unknown data when ``punt_ready`` rises.
-     - A fill write waits while the pipe is stalled.
-   * - ``FILL_BEFORE_READ``
-     - With reads ahead of writes, a steady command stream delays the final
-       tag write of a fill, and a command accepted after the ninth beat misses.
-     - A pending fill write takes the port ahead of the read of a new command.
+   * - ``REPLAY_AFTER_WRITE``
+     - A command and a fill header for the other window are accepted in one
+       cycle. The header write takes the port while the command moves to R2,
+       and R2 captures unknown data in the next cycle. A fill write in the
+       last cycle of a hold loses the replayed read in the same way.
+     - R2 holds in the cycle after a fill write and reads its entry again.
 
 Testbench cases:
 
@@ -134,33 +130,34 @@ Testbench cases:
   header until BIST is done, punts are still taken, the TAP's start runs, the
   ignored flag is set, and the fill and reissue then complete.
 * case ``fill_during_bist_start``: BIST is started from APB after the seventh
-  data beat of a fill. The last beat is accepted, BIST begins after the final
-  tag write, and a command for that window after BIST is punted.
+  data beat of a fill. The last beat is accepted, BIST begins after it is
+  written, and a command for that window after BIST is punted.
+* case ``command_beside_fill_header``: a command and a fill header for another
+  window are accepted in the same cycle, and then a command and each data beat.
+  Every command resolves from known data, and its hit or miss matches its
+  own window's entry.
 * case ``fill_beat_during_punt_stall``: ``punt_ready`` is held low until a miss
-  stalls cycle 3 with a command in cycle 2 and a fill beat waiting. When
-  ``punt_ready`` rises, the command in cycle 2 resolves from known data and the
-  fill beat is written after the stall.
+  holds the capture stage with a command in R2, and a fill beat is accepted in
+  the last cycle before ``punt_ready`` rises. The command in R2 resolves from
+  known data one cycle later.
 * case ``command_after_last_fill_beat``: commands for one window are sent every
   cycle while its fill is written. The command accepted in the cycle after the
-  ninth beat hits the new entry, and every command before it sees the old entry
-  or a miss.
+  last beat hits the new entry, and every command before it sees the old
+  entry, an invalid one or the new one, never a mix.
 
-Decisions for the specification
--------------------------------
+Rules the models rest on
+------------------------
 
-The models rest on these rules, which the specification must state:
+The interface and the design specification state the rules in the table
+above. The models also rest on these, which the specification must state:
 
-* Firmware takes punts from the port independently of the command and fill
-  ports. It must expect a reissued command to be punted again, because a later
+* Firmware must expect a reissued command to be punted again, because a later
   fill of the same window or a BIST run can empty the entry before the command
   reads it. It must refill on every punt rather than trust its own copy of the
   table, because a BIST run started from the TAP empties the table without its
   knowledge.
-* A punted command gives a read completion with status punted, and its
-  reissue gives a second completion for the same host tag, each in command
-  order.
-* During a stall the command in cycle 2 repeats its read every cycle, and the
-  command in cycle 1 issues its read in the cycle the stall ends. A fill write
-  holds cycle 1 for one cycle, so it leaves a bubble in cycle 2.
-* ``cmd_ready`` and ``fill_ready`` are registered, so the intake uses a skid
-  buffer of one command.
+* A punted command and its reissue are two commands with the same host tag,
+  so the queue engine sees a punted completion and later a second completion
+  for that tag, each in command order.
+* The cycle after a fill write is a hold of R2, R1 and the skid buffer, so a
+  fill of nine beats takes the intake for up to ten cycles.

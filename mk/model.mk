@@ -29,8 +29,7 @@ COUNTEREXAMPLES := \
   srr_messages:PUNTS_TAKEN_FREELY:deadlock \
   srr_messages:PUNTS_TAKEN_FREELY+BIST_STARTS:deadlock \
   srr_messages:BIST_WAITS_FOR_FILL:a-valid-window-entry-is-one-fill \
-  srr_pipeline:FILL_WAITS_FOR_STALL:cycle-2-captures-unknown-read-data \
-  srr_pipeline:FILL_BEFORE_READ:command-accepted-after-a-fill-misses-the-new-entry
+  srr_pipeline:REPLAY_AFTER_WRITE:cycle-2-captures-unknown-read-data
 
 model-counterexamples:
 	mkdir -p $(MODEL_DIR)/counterexamples

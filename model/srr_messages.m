@@ -1,6 +1,6 @@
 -- left out: range errors, backend errors, resets, the post-reset tag sweep,
--- two windows on one index and intake timing. The final tag write is part of
--- the ninth fill beat, and the punt queue holds one punt instead of four.
+-- two windows on one index and intake timing. The punt queue holds one punt
+-- instead of four.
 
 const
   WINDOWS: 2;
@@ -199,6 +199,7 @@ begin
   if bist = BIST_IDLE then
     bist := BIST_PENDING;
     bist_source := source;
+    bist_ignored := false;
   else
     bist_ignored := true;
   endif;
@@ -256,7 +257,6 @@ begin
   undefine firmware_beat;
   bist := BIST_IDLE;
   undefine bist_source;
-  bist_ignored := false;
 end;
 
 -- queue engine
@@ -580,7 +580,6 @@ begin
   endfor;
   bist := BIST_IDLE;
   undefine bist_source;
-  bist_ignored := false;
 end;
 
 invariant "a context is held by one command"

@@ -1,20 +1,17 @@
 -- one rule firing is one clk cycle
 -- left out: the post-reset tag sweep, range errors, BIST and stages 4 to 7,
--- which appear only as the splitter stall. The fill register takes a beat only
--- when empty, and versions wrap after four fills of a window.
+-- which appear only as the splitter hold. Versions wrap after two fills of a
+-- window.
 
 const
   WINDOWS: 2;
   DATA_WORDS: 8;
   PUNT_DEPTH: 1;
-  VERSIONS: 4;
+  VERSIONS: 2;
   SEQUENCES: 4;
 
-  -- a pending fill write waits while the pipe is stalled
-  FILL_WAITS_FOR_STALL: true;
-
-  -- a pending fill write takes the port ahead of the read of a new command
-  FILL_BEFORE_READ: true;
+  -- the read stage holds for a replayed read in the cycle after a fill write
+  REPLAY_AFTER_WRITE: true;
 
 type
   window_t: 0..WINDOWS-1;
@@ -22,8 +19,8 @@ type
   sequence_t: 0..SEQUENCES-1;
   word_t: 1..DATA_WORDS;
 
-  -- beat 10 is the final tag write with valid set
-  beat_t: 1..DATA_WORDS+2;
+  -- beat 0 is the header, and beat 8 also sets the valid bit
+  beat_t: 0..DATA_WORDS;
 
   entry_t: record
     window_valid: boolean;
@@ -66,6 +63,7 @@ var
   stage1: command_t;
   stage2: command_t;
   stage3: stage3_t;
+  wrote: boolean;
 
   punt_count: 0..PUNT_DEPTH;
   fill: fill_t;
@@ -117,45 +115,41 @@ begin
   undefine fill;
   fill.full := false;
   cmd_ready := true;
+  wrote := false;
   next_sequence := 0;
   out_sequence := 0;
-  firmware_beat := 1;
+  firmware_beat := 0;
   undefine firmware_window;
 end;
 
 ruleset cmd_valid: boolean; cmd_window: window_t;
         fill_valid: boolean; header_window: window_t;
-        split_busy: boolean; punt_ready: boolean do
+        split_hold: boolean; punt_ready: boolean do
   rule "clock cycle"
     (cmd_valid | cmd_window = 0)
-    & ((fill_valid & firmware_beat = 1) | header_window = 0)
+    & ((fill_valid & firmware_beat = 0) | header_window = 0)
   ==>
   var
-    stall: boolean;
+    hold3: boolean;
+    hold: boolean;
     write: boolean;
     read: boolean;
     read_window: window_t;
-    advance1: boolean;
-    take_cmd: boolean;
-    take_fill: boolean;
     incoming: command_t;
     new_read: read_t;
     w: window_t;
   begin
 
-    -- global stall from the splitter and the punt queue
-    stall := stage3.full
-           & ((stage3.hit & split_busy) | (!stage3.hit & punt_count = PUNT_DEPTH));
+    -- holds, each from registered state
+    hold3 := split_hold | (stage3.full & !stage3.hit & punt_count = PUNT_DEPTH);
+    hold := hold3 | (wrote & REPLAY_AFTER_WRITE);
 
-    -- single memory port
-    write := fill.full
-           & (!stall | !FILL_WAITS_FOR_STALL)
-           & (FILL_BEFORE_READ | stall | !stage1.full);
+    -- single memory port, with the held read stage replayed
+    write := fill.full;
     read := false;
     undefine read_window;
-    advance1 := false;
     if !write then
-      if stall then
+      if hold then
         if stage2.full then
           read := true;
           read_window := stage2.window;
@@ -163,15 +157,12 @@ ruleset cmd_valid: boolean; cmd_window: window_t;
       elsif stage1.full then
         read := true;
         read_window := stage1.window;
-        advance1 := true;
       endif;
     endif;
 
-    -- handshakes, judged on registered readies
-    take_cmd := cmd_valid & cmd_ready;
-    take_fill := fill_valid & !fill.full;
+    -- command handshake on the registered ready
     clear_command(incoming);
-    if take_cmd then
+    if cmd_valid & cmd_ready then
       incoming.full := true;
       incoming.window := cmd_window;
       incoming.sequence := next_sequence;
@@ -182,8 +173,8 @@ ruleset cmd_valid: boolean; cmd_window: window_t;
       next_sequence := (next_sequence + 1) % SEQUENCES;
     endif;
 
-    -- cycle 3 leaves, cycle 2 captures
-    if !stall then
+    -- cycle 3 leaves
+    if !hold3 then
       if stage3.full then
         assert stage3.sequence = out_sequence "commands leave cycle 3 out of order";
         out_sequence := (out_sequence + 1) % SEQUENCES;
@@ -193,6 +184,10 @@ ruleset cmd_valid: boolean; cmd_window: window_t;
       endif;
       undefine stage3;
       stage3.full := false;
+    endif;
+
+    -- cycle 2 captures
+    if !hold then
       if stage2.full then
         assert !read_out.unknown "cycle 2 captures unknown read data";
         if read_out.data.window_valid then
@@ -210,22 +205,17 @@ ruleset cmd_valid: boolean; cmd_window: window_t;
         stage3.sequence := stage2.sequence;
         stage3.hit := read_out.data.window_valid;
       endif;
-      clear_command(stage2);
-    endif;
-
-    -- cycle 1 moves on only with its read issued
-    if advance1 then
       stage2 := stage1;
       clear_command(stage1);
+      if skid.full then
+        stage1 := skid;
+        clear_command(skid);
+      endif;
     endif;
 
     -- intake register and skid buffer
-    if !stage1.full & skid.full then
-      stage1 := skid;
-      clear_command(skid);
-    endif;
     if incoming.full then
-      if !stage1.full then
+      if !hold & !stage1.full then
         stage1 := incoming;
       else
         assert !skid.full "skid buffer overrun";
@@ -243,23 +233,21 @@ ruleset cmd_valid: boolean; cmd_window: window_t;
     endif;
     read_out := new_read;
 
-    -- fill write
+    -- fill write, one beat in the cycle after its handshake
+    wrote := write;
     if write then
       w := fill.window;
-      if fill.beat = 1 then
+      if fill.beat = 0 then
         table[w].window_valid := false;
         table[w].tag_version := fill.version;
-      elsif fill.beat = DATA_WORDS + 2 then
-        table[w].window_valid := true;
       else
-        table[w].word[fill.beat - 1] := fill.version;
+        table[w].word[fill.beat] := fill.version;
+        if fill.beat = DATA_WORDS then
+          table[w].window_valid := true;
+        endif;
       endif;
-      if fill.beat = DATA_WORDS + 1 then
-        fill.beat := DATA_WORDS + 2;
-      else
-        undefine fill;
-        fill.full := false;
-      endif;
+      undefine fill;
+      fill.full := false;
     endif;
 
     -- punt port
@@ -268,8 +256,8 @@ ruleset cmd_valid: boolean; cmd_window: window_t;
     endif;
 
     -- fill port
-    if take_fill then
-      if firmware_beat = 1 then
+    if fill_valid then
+      if firmware_beat = 0 then
         firmware_window := header_window;
         last_version[header_window] := (last_version[header_window] + 1) % VERSIONS;
         fresh_valid[header_window] := false;
@@ -282,10 +270,10 @@ ruleset cmd_valid: boolean; cmd_window: window_t;
       fill.window := firmware_window;
       fill.version := last_version[firmware_window];
       fill.beat := firmware_beat;
-      if firmware_beat = DATA_WORDS + 1 then
+      if firmware_beat = DATA_WORDS then
         fresh_valid[firmware_window] := true;
         fresh[firmware_window] := last_version[firmware_window];
-        firmware_beat := 1;
+        firmware_beat := 0;
         undefine firmware_window;
       else
         firmware_beat := firmware_beat + 1;
@@ -298,9 +286,6 @@ invariant "stages hold commands in order"
   (stage3.full & stage2.full -> stage2.sequence = (stage3.sequence + 1) % SEQUENCES)
   & (stage2.full & stage1.full -> stage1.sequence = (stage2.sequence + 1) % SEQUENCES)
   & (stage1.full & skid.full -> skid.sequence = (stage1.sequence + 1) % SEQUENCES);
-
-invariant "skid buffer is used only behind a full intake register"
-  skid.full -> stage1.full;
 
 liveness "the pipe can drain"
   !skid.full & !stage1.full & !stage2.full & !stage3.full;
