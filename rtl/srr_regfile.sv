@@ -158,16 +158,16 @@ module srr_regfile
   end
 
   srr_sync u_acknowledge_sync (
-    .clk (apb_pclk),
-    .d   (acknowledge),
-    .q   (acknowledge_apb)
+    .clk      (apb_pclk),
+    .data_in  (acknowledge),
+    .data_out (acknowledge_apb)
   );
 
   // interrupt status and enable
   srr_sync #(.WIDTH(EVENTS)) u_event_sync (
-    .clk (apb_pclk),
-    .d   (event_request),
-    .q   (event_request_apb)
+    .clk      (apb_pclk),
+    .data_in  (event_request),
+    .data_out (event_request_apb)
   );
 
   // the acknowledge follows the request even in reset, so an event delivered before a reset is not raised again
@@ -200,9 +200,9 @@ module srr_regfile
 
   // clk side of the access handshake
   srr_sync u_request_sync (
-    .clk (clk),
-    .d   (request),
-    .q   (request_clk)
+    .clk      (clk),
+    .data_in  (request),
+    .data_out (request_clk)
   );
 
   assign serve = request_clk & ~acknowledge;
@@ -283,9 +283,9 @@ module srr_regfile
 
   // interrupt events, held until the apb side has taken them
   srr_sync #(.WIDTH(EVENTS)) u_event_acknowledge_sync (
-    .clk (clk),
-    .d   (event_acknowledge),
-    .q   (event_acknowledge_clk)
+    .clk      (clk),
+    .data_in  (event_acknowledge),
+    .data_out (event_acknowledge_clk)
   );
 
   assign event_now = {bist_ignored_event, bist_done_event, stray};

@@ -182,16 +182,16 @@ module srr_tap
   end
 
   srr_sync u_acknowledge_sync (
-    .clk (jtag_tck),
-    .d   (acknowledge),
-    .q   (acknowledge_tck)
+    .clk      (jtag_tck),
+    .data_in  (acknowledge),
+    .data_out (acknowledge_tck)
   );
 
   // clk side of the start
   srr_sync u_request_sync (
-    .clk (clk),
-    .d   (request),
-    .q   (request_clk)
+    .clk      (clk),
+    .data_in  (request),
+    .data_out (request_clk)
   );
 
   always_ff @(posedge clk) begin
@@ -211,9 +211,9 @@ module srr_tap
   assign status = {bist_from_tap, bist_mask, bist_pass, bist_start_ignored, bist_busy, bist_done};
 
   srr_sync #(.WIDTH(STATUS_BITS)) u_status_sync (
-    .clk (jtag_tck),
-    .d   (status),
-    .q   (status_tck)
+    .clk      (jtag_tck),
+    .data_in  (status),
+    .data_out (status_tck)
   );
 
   always_ff @(posedge jtag_tck or negedge jtag_trst_n) begin

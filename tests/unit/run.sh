@@ -4,12 +4,11 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=$root/build/test
-models=${MODEL_DIR:-$root/model}
-support=${SUPPORT_DIR:-$root/rtl}
+models=$root/model
 units=${*:-bist regfile tap}
 
 for file in "$models/fakeram_256x128.v" "$models/fakeram7_256x32.v" "$models/fakeregfile_64x64.v" \
-            "$support/srr_clock_gate.sv" "$support/srr_sync.sv"; do
+            "$root/rtl/srr_clock_gate.sv" "$root/rtl/srr_sync.sv"; do
   if [ ! -f "$file" ]; then
     echo "missing $file"
     exit 1
@@ -39,11 +38,12 @@ run() {
     echo "$name: failed"
     exit 1
   fi
+  runs=$((runs + 1))
 }
 
 # bist on good memories, then with a stuck-at-1 cell in one macro at a time
 bist() {
-  simulate bist "$root/rtl/srr_pkg.sv" "$root/rtl/srr_bist.sv" "${memories[@]}" "$support/srr_clock_gate.sv" \
+  simulate bist "$root/rtl/srr_pkg.sv" "$root/rtl/srr_bist.sv" "${memories[@]}" "$root/rtl/srr_clock_gate.sv" "$root/tests/unit/ICGx1_ASAP7_75t_R.sv" \
     "$models/fakeram_256x128.v" "$models/fakeram7_256x32.v" "$models/fakeregfile_64x64.v" \
     "$root/tests/unit/srr_bist_tb.sv" --top-module srr_bist_tb
   run bist
@@ -53,7 +53,7 @@ bist() {
   for model in fakeram_256x128 fakeram7_256x32 fakeregfile_64x64; do
     sed -e "s/\bmodule\s\+$model\b/module ${model}_core/" "$models/$model.v" > "$faulty/$model.v"
   done
-  simulate bist_fault "$root/rtl/srr_pkg.sv" "$root/rtl/srr_bist.sv" "${memories[@]}" "$support/srr_clock_gate.sv" \
+  simulate bist_fault "$root/rtl/srr_pkg.sv" "$root/rtl/srr_bist.sv" "${memories[@]}" "$root/rtl/srr_clock_gate.sv" "$root/tests/unit/ICGx1_ASAP7_75t_R.sv" \
     "$faulty"/*.v "$root/tests/unit/fault_target.sv" "$root/tests/unit/fault_shim.sv" \
     "$root/tests/unit/srr_bist_tb.sv" --top-module srr_bist_tb
   run bist_fault +fault=srr_bist_tb.g_extent[1].u_extent.u_macro +expect_fail=020
@@ -73,7 +73,7 @@ bist() {
 
 # apb accesses at nominal clocks and at random clock ratios
 regfile() {
-  simulate regfile "$root/rtl/srr_pkg.sv" "$root/rtl/srr_regfile.sv" "$support/srr_clock_gate.sv" "$support/srr_sync.sv" \
+  simulate regfile "$root/rtl/srr_pkg.sv" "$root/rtl/srr_regfile.sv" "$root/rtl/srr_clock_gate.sv" "$root/tests/unit/ICGx1_ASAP7_75t_R.sv" "$root/rtl/srr_sync.sv" \
     "$root/tests/unit/srr_regfile_tb.sv" --top-module srr_regfile_tb
   run regfile +nominal
   for seed in $(seq 1 20); do
@@ -83,12 +83,13 @@ regfile() {
 
 # idcode, bypass, bist scans and the start crossing under trst
 tap() {
-  simulate tap "$root/rtl/srr_pkg.sv" "$root/rtl/srr_tap.sv" "$support/srr_sync.sv" \
+  simulate tap "$root/rtl/srr_pkg.sv" "$root/rtl/srr_tap.sv" "$root/rtl/srr_sync.sv" \
     "$root/tests/unit/srr_tap_tb.sv" --top-module srr_tap_tb
   run tap
 }
 
+runs=0
 for unit in $units; do
   "$unit"
 done
-echo "unit testbenches: $units"
+echo "unit testbenches ($units): $runs passed, 0 failed"
