@@ -297,6 +297,8 @@ A command whose tag word is invalid, or whose tag differs, is a miss. It leaves 
 
 Firmware must take every punt without waiting for any command or fill to be accepted, and must have room for every command that the block can hold unresolved (64 contexts). A firmware that handles one punt at a time and waits for ``cmd_ready`` before it takes the next punt can deadlock with a queue engine that keeps sending misses: the fifth miss stalls the pipeline, ``cmd_ready`` falls, and the punt port is then the only way forward.
 
+A reissued command is a new command with the same host tag, so the queue engine receives one read completion for the punted command and one for its reissue. The reissue can be punted again, for example when BIST or another fill has replaced the entry in between. Firmware must therefore refill the window on every punt rather than rely on its own copy of the table, because a BIST run started from the TAP empties the table without its knowledge.
+
 Fill
 ----
 
