@@ -41,18 +41,29 @@ model = ["model/fakeregfile_64x64.v"]
 scheme = "reset"
 from = ["rst_n", "apb_presetn"]
 modes = ["func", "bist"]
-reason = "each enters its own domain's two-flop synchronizer on both edges"
-
-[[crossing]]
-scheme = "other"
-from = ["jtag_trst_n"]
-reason = "clears the tap controller directly; jtag_tms is high while it rises, so the controller stays in Test-Logic-Reset whichever edge sees the release"
+reason = "each enters its own domain's srr_reset_sync, a two-flop synchronizer that takes both edges"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "apb_presetn"]
 modes = ["shift", "capture"]
 reason = "scan_mode bypasses the reset synchronizers to their ports, and the tester holds the resets steady through shift and capture"
+
+[[crossing]]
+scheme = "other"
+from = ["jtag_trst_n"]
+reason = "clears the tap flops directly; jtag_tms is high while it rises, so the controller stays in Test-Logic-Reset whichever edge sees the release"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*"]
+to = ["*.stage_first*"]
+reason = "every single bit that crosses (handshake requests and acknowledges, interrupt events, bist status) enters an srr_sync, whose first stage is stage_first"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*mask_hold*", "*request_index*", "*request_write*", "*request_data*", "*read_data*"]
+reason = "handshake data, held stable from before the request until the acknowledge, and sampled only when the synchronized request or acknowledge arrives"
 
 # scan
 [[inserted]]
