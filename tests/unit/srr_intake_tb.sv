@@ -372,14 +372,19 @@ module srr_intake_tb;
 
   task automatic drain();
     int quiet;
+    int waited;
     quiet = 0;
-    while (quiet < 40) begin
+    waited = 0;
+    while (waited < 20000 && quiet < 40) begin
       @(negedge clk);
       if (commands.size() == 0 && punts.size() == 0 && !punt_valid)
         quiet++;
       else
         quiet = 0;
+      waited++;
     end
+    if (quiet == 0)
+      fail("did not drain");
   endtask
 
   initial begin

@@ -258,14 +258,19 @@ module srr_scoreboard_tb;
 
   task automatic drain();
     int quiet;
+    int waited;
     quiet = 0;
-    while (quiet < 100) begin
+    waited = 0;
+    while (waited < 20000 && quiet < 100) begin
       @(negedge clk);
       if (records.size() == 0 && pending.size() == 0 && waiting.size() == 0 && expected.size() == 0)
         quiet++;
       else
         quiet = 0;
+      waited++;
     end
+    if (quiet == 0)
+      fail("did not drain");
   endtask
 
   initial begin
