@@ -26,7 +26,7 @@ module srr_resolver
   output logic [5:0] owner_offset,
   output logic [6:0] owner_count,
   output logic [1:0] owner_status,
-  output logic [SECTORS-1:0] owner_in_range,
+  output logic [SECTORS-1:0] owner_boundary,
   output logic [SECTORS-1:0] owner_zero,
   output logic [SECTORS-1:0][2:0] owner_layer,
   output logic [LAYERS-1:0][EXTENT_BITS-1:0] owner_extent
@@ -38,6 +38,7 @@ module srr_resolver
   logic [LAYERS-1:0] layer_present;
   logic [SECTORS-1:0] sector_zero;
   logic [SECTORS-1:0][2:0] sector_layer;
+  logic [SECTORS-1:0] boundary;
   logic record_enable;
   logic record_clk;
 
@@ -95,6 +96,13 @@ module srr_resolver
     assign sector_layer[i] = layer;
   end
 
+  // run boundaries, where the owner changes or the range begins
+  assign boundary[0] = in_range[0];
+
+  for (genvar i = 1; i < SECTORS; i++) begin : g_boundary
+    assign boundary[i] = in_range[i] && (!in_range[i - 1] || sector_zero[i] != sector_zero[i - 1] || sector_layer[i] != sector_layer[i - 1]);
+  end
+
   // record register
   always_ff @(posedge clk) begin
     if (reset_core)
@@ -119,7 +127,7 @@ module srr_resolver
     owner_offset <= capture_offset;
     owner_count <= capture_count;
     owner_status <= status;
-    owner_in_range <= in_range;
+    owner_boundary <= boundary;
     owner_zero <= sector_zero;
     owner_layer <= sector_layer;
     owner_extent <= capture_extent;

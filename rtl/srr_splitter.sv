@@ -13,7 +13,7 @@ module srr_splitter
   input  logic [5:0] owner_offset,
   input  logic [6:0] owner_count,
   input  logic [1:0] owner_status,
-  input  logic [SECTORS-1:0] owner_in_range,
+  input  logic [SECTORS-1:0] owner_boundary,
   input  logic [SECTORS-1:0] owner_zero,
   input  logic [SECTORS-1:0][2:0] owner_layer,
   input  logic [LAYERS-1:0][EXTENT_BITS-1:0] owner_extent,
@@ -46,24 +46,21 @@ module srr_splitter
     end
   endfunction
 
-  function automatic logic [6:0] runs_below(input logic [GROUPS-1:0][3:0] totals, input int limit);
+  // one flat sum, so that synthesis builds a single carry-save tree
+  function automatic logic [6:0] runs_below(input logic [SECTORS-1:0] bits, input int limit);
     runs_below = 7'd0;
-    for (int h = 0; h < GROUPS; h++) begin
-      if (h < limit)
-        runs_below = runs_below + 7'(totals[h]);
+    for (int i = 0; i < SECTORS; i++) begin
+      if (i < limit)
+        runs_below = runs_below + 7'(bits[i]);
     end
   endfunction
 
-  // block carry lookahead, so the carry out of the low six bits crosses 42 bits in a few levels
-  function automatic logic [41:0] increment(input logic [41:0] value, input logic carry);
-    logic [6:0] block_ones;
+  // increment of the upper 42 bits from blocks of six whose all-ones flags were registered a cycle earlier
+  function automatic logic [41:0] increment(input logic [41:0] value, input logic [6:0] block_ones);
     logic [6:0] block_carry;
     logic [41:0] carry_in;
     for (int b = 0; b < 7; b++) begin
-      block_ones[b] = &value[b * 6 +: 6];
-    end
-    for (int b = 0; b < 7; b++) begin
-      block_carry[b] = carry && &(block_ones | ~7'((1 << b) - 1));
+      block_carry[b] = &(block_ones | ~7'((1 << b) - 1));
     end
     for (int j = 0; j < 42; j++) begin
       carry_in[j] = block_carry[j / 6] && &(value[(j / 6) * 6 +: 6] | ~6'((1 << (j % 6)) - 1));
@@ -78,14 +75,13 @@ module srr_splitter
   endfunction
 
   // cycle 4: run boundaries and run numbers
-  logic [SECTORS-1:0] boundary;
   logic [SECTORS-1:0][2:0] local_rank;
-  logic [GROUPS-1:0][3:0] group_total;
   logic [GROUPS-1:0][6:0] group_base;
   logic [6:0] run_total;
   logic [6:0] range_end;
-  logic [39:0] buffer_base;
+  logic [6:0] buffer_difference;
   logic [3:0][SECTORS-1:0] key_plane;
+  logic [LAYERS-1:0][6:0] extent_ones;
 
   // register R5
   logic r5_valid;
@@ -98,9 +94,11 @@ module srr_splitter
   logic [SECTORS-1:0][2:0] r5_local_rank;
   logic [3:0][SECTORS-1:0] r5_key;
   logic [6:0] r5_end;
-  logic [39:0] r5_buffer_base;
+  logic [39:6] r5_buffer_high;
+  logic [6:0] r5_buffer_low;
   logic [5:0] r5_context;
   logic [LAYERS-1:0][EXTENT_BITS-1:0] r5_extent;
+  logic [LAYERS-1:0][6:0] r5_extent_ones;
   logic r4_take;
   logic r5_load;
   logic r5_advance;
@@ -131,6 +129,8 @@ module srr_splitter
   logic [5:0] r6_context;
   logic [39:0] r6_buffer_base;
   logic [39:6] r6_buffer_next;
+  logic [LAYERS-1:0][47:6] r6_extent_next;
+  logic [LAYERS-1:0][47:6] extent_increment;
   logic [LAYERS-1:0][EXTENT_BITS-1:0] r6_extent;
   logic r6_command_load;
   logic r6_pass_clk;
@@ -165,23 +165,15 @@ module srr_splitter
   logic [WORD_BITS-1:0] output_word;
   logic output_hold;
 
-  // run boundaries
-  assign boundary[0] = owner_in_range[0];
-
-  for (genvar i = 1; i < SECTORS; i++) begin : g_boundary
-    assign boundary[i] = owner_in_range[i] && (!owner_in_range[i - 1] || owner_zero[i] != owner_zero[i - 1] || owner_layer[i] != owner_layer[i - 1]);
-  end
-
   // run numbers as group base plus rank within the group
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     for (genvar j = 0; j < 8; j++) begin : g_rank
-      assign local_rank[g * 8 + j] = 3'(ones_below(boundary[g * 8 +: 8], j));
+      assign local_rank[g * 8 + j] = 3'(ones_below(owner_boundary[g * 8 +: 8], j));
     end
-    assign group_total[g] = ones_below(boundary[g * 8 +: 8], 8);
-    assign group_base[g] = runs_below(group_total, g);
+    assign group_base[g] = runs_below(owner_boundary, g * 8);
   end
 
-  assign run_total = runs_below(group_total, GROUPS);
+  assign run_total = runs_below(owner_boundary, SECTORS);
 
   // owner planes
   for (genvar i = 0; i < SECTORS; i++) begin : g_plane
@@ -192,7 +184,13 @@ module srr_splitter
   end
 
   assign range_end = {1'b0, owner_offset} + owner_count;
-  assign buffer_base = owner_buffer - 40'(owner_offset);
+  for (genvar l = 0; l < LAYERS; l++) begin : g_extent_ones
+    for (genvar b = 0; b < 7; b++) begin : g_block
+      assign extent_ones[l][b] = &owner_extent[l][6 + b * 6 +: 6];
+    end
+  end
+
+  assign buffer_difference = {1'b0, owner_buffer[5:0]} - {1'b0, owner_offset};
 
   // pass control
   assign r6_free = !r6_valid || !buffer_valid || (buffer_last && !skid_valid);
@@ -237,13 +235,15 @@ module srr_splitter
   );
 
   always_ff @(posedge r5_clk) begin
-    r5_boundary <= boundary;
+    r5_boundary <= owner_boundary;
     r5_local_rank <= local_rank;
     r5_key <= key_plane;
     r5_end <= range_end;
-    r5_buffer_base <= buffer_base;
+    r5_buffer_high <= owner_buffer[39:6];
+    r5_buffer_low <= buffer_difference;
     r5_context <= owner_context;
     r5_extent <= owner_extent;
+    r5_extent_ones <= extent_ones;
   end
 
   // context record
@@ -260,7 +260,7 @@ module srr_splitter
       record_context <= owner_context;
       record_host_tag <= owner_host_tag;
       record_status <= owner_status;
-      record_runs <= owner_status == STATUS_OK ? run_total : 7'd0;
+      record_runs <= run_total;
     end
   end
 
@@ -334,6 +334,10 @@ module srr_splitter
     r6_pass_base <= r5_pass_base;
   end
 
+  for (genvar l = 0; l < LAYERS; l++) begin : g_extent_increment
+    assign extent_increment[l] = increment(r5_extent[l][47:6], r5_extent_ones[l]);
+  end
+
   assign r6_command_load = r5_advance && r5_first;
 
   srr_clock_gate u_r6_command_gate (
@@ -345,14 +349,17 @@ module srr_splitter
 
   always_ff @(posedge r6_command_clk) begin
     r6_context <= r5_context;
-    r6_buffer_base <= r5_buffer_base;
-    r6_buffer_next <= r5_buffer_base[39:6] + 34'd1;
+    r6_buffer_base[5:0] <= r5_buffer_low[5:0];
+    r6_buffer_base[39:6] <= r5_buffer_low[6] ? r5_buffer_high - 34'd1 : r5_buffer_high;
+    r6_buffer_next <= r5_buffer_low[6] ? r5_buffer_high : r5_buffer_high + 34'd1;
     r6_extent <= r5_extent;
+    r6_extent_next <= extent_increment;
   end
 
   // extent selection and adders
   for (genvar k = 0; k < SLOTS; k++) begin : g_adder
     logic [EXTENT_BITS-1:0] extent;
+    logic [47:6] extent_next;
     logic [6:0] sector_low;
     logic [47:0] sector;
     logic [6:0] buffer_low;
@@ -360,10 +367,11 @@ module srr_splitter
     logic [ENTRY_BITS-1:0] entry;
 
     assign extent = r6_extent[r6_layer[k]];
+    assign extent_next = r6_extent_next[r6_layer[k]];
     assign sector_low = {1'b0, extent[5:0]} + {1'b0, r6_start[k]};
-    assign sector = {increment(extent[47:6], sector_low[6]), sector_low[5:0]};
+    assign sector = {sector_low[6] ? extent_next : extent[47:6], sector_low[5:0]};
 
-    // the command's upper buffer bits and their increment are both ready in R6
+    // upper bits and their increment are both ready in R6, so only six bits add here
     assign buffer_low = {1'b0, r6_buffer_base[5:0]} + {1'b0, r6_start[k]};
     assign buffer = {buffer_low[6] ? r6_buffer_next : r6_buffer_base[39:6], buffer_low[5:0]};
 
@@ -481,6 +489,7 @@ module srr_splitter
   // invariants
   always_ff @(posedge clk) begin
     if (!reset_core) begin
+      assert (!owner_valid || owner_status == STATUS_OK || owner_boundary == '0);
       assert (!r5_valid || r5_remaining != 7'd0);
       assert (!r6_valid || (r6_count != '0 && r6_count <= COUNT_BITS'(SLOTS)));
       assert (!output_valid || output_word[SUB_COUNT_LSB +: 7] != 7'd0);

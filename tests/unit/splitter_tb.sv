@@ -31,7 +31,7 @@ module splitter_tb;
   logic [5:0] owner_offset;
   logic [6:0] owner_count;
   logic [1:0] owner_status;
-  logic [SECTORS-1:0] owner_in_range;
+  logic [SECTORS-1:0] owner_boundary;
   logic [SECTORS-1:0] owner_zero;
   logic [SECTORS-1:0][2:0] owner_layer;
   logic [LAYERS-1:0][EXTENT_BITS-1:0] owner_extent;
