@@ -391,7 +391,7 @@ module splitter_tb;
     phase = LATENCY;
     wait_cycles(3000);
     drain();
-    $display("FIGURE first_subread_cycles %0d (capture stage to sub_valid, %0d samples, plan cycle %0d)", latency_worst, latency_samples, latency_worst + 3);
+    $display("first sub-read %0d cycles after the capture stage (%0d samples), cycle %0d after the command", latency_worst, latency_samples, latency_worst + 3);
     if (latency_worst != 4 || latency_samples < 50) begin
       $display("ERROR: first sub-read latency %0d, expected 4 cycles after the capture stage", latency_worst);
       errors++;
@@ -403,7 +403,7 @@ module splitter_tb;
     start_window();
     wait_cycles(4000);
     rate = real'(window_subreads) / real'(window_ready);
-    $display("FIGURE split_subread_rate %0.4f (%0d sub-reads in %0d cycles, largest command %0d runs)", rate, window_subreads, window_ready, max_runs_seen);
+    $display("split sub-read rate %0.4f (%0d sub-reads in %0d cycles, largest command %0d runs)", rate, window_subreads, window_ready, max_runs_seen);
     if (rate < 0.98) begin
       $display("ERROR: split sub-read rate below 0.98");
       errors++;
@@ -417,7 +417,7 @@ module splitter_tb;
     start_window();
     wait_cycles(3000);
     rate = real'(window_subreads) / real'(window_cycles);
-    $display("FIGURE subread_rate %0.4f, command rate %0.4f", rate, real'(window_commands) / real'(window_cycles));
+    $display("one-run sub-read rate %0.4f, command rate %0.4f", rate, real'(window_commands) / real'(window_cycles));
     if (window_subreads != window_cycles || window_commands != window_cycles) begin
       $display("ERROR: one-run commands do not flow at one per cycle");
       errors++;
@@ -430,10 +430,9 @@ module splitter_tb;
       errors++;
     end
     $display("commands %0d, records %0d, sub-reads %0d, SLOTS %0d", commands_accepted, records_seen, subreads_seen, SLOTS);
-    if (errors == 0)
-      $display("PASS");
-    else
-      $display("FAIL: %0d errors", errors);
+    if (errors != 0)
+      $fatal(1, "FAIL: %0d errors", errors);
+    $display("PASS");
     $finish;
   end
 
