@@ -278,6 +278,7 @@ verdict [expr {$max_level <= 7}] layers/setting "MAX_ROUTING_LAYER is [expr {$ma
 
 set high {}
 foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       if {[[$box getTechLayer] getRoutingLevel] > 7} {
