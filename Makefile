@@ -1,0 +1,80 @@
+SHELL := /bin/bash
+THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+PD := build/pd
+DESIGN_JSON ?= design.json
+FLOW_SDC ?= $(firstword $(shell jq -r '.flow.sdc[]' $(DESIGN_JSON) 2>/dev/null) constraints/flow.sdc)
+RTL_FILES = $(shell jq -r '.files[]' $(DESIGN_JSON))
+OPENROAD = openroad -exit -no_splash -threads $(THREADS)
+
+# The platform overwrites DONT_USE_CELLS from its own config, so the list is given on make's command line.
+# DFFHQx4 has no scan twin, and leaving it out maps every flop to DFFHQN, which scan.tcl swaps for SDFH.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS_WORK := $(CURDIR)/$(PD)/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/skien_srr/base
+ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/skien_srr/base
+ORFS_ARGS = -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
+  PROJECT_ROOT=$(CURDIR) DESIGN_JSON=$(abspath $(DESIGN_JSON)) SYNTH_SDC=$(abspath $(FLOW_SDC)) \
+  NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+export PD FLOW_SDC THREADS
+export QT_QPA_PLATFORM := offscreen
+
+# stage_run OUTPUT, INPUTS, COMMAND, SETTINGS: run COMMAND unless the digest of the inputs' contents
+# matches the one stored beside OUTPUT; the digest is taken before the run, so an edit during it counts
+define stage_run
+	@mkdir -p $(PD)/logs $(PD)/reports $(PD)/images
+	@digest=$$(STAMP_SETTINGS='$(4)' flow/stamp.sh $(2) 2>/dev/null || true); \
+	if [ -n "$$digest" ] && [ -f $(1) ] && [ "$$digest" = "$$(cat $(1).sha256 2>/dev/null)" ]; then \
+	  echo "$(1) is current"; \
+	else \
+	  rm -f $(1).sha256; \
+	  start=$$(date +%s); \
+	  $(3) && echo "$$digest" > $(1).sha256 && \
+	  echo "$(1) built in $$(( $$(date +%s) - start )) s" | tee -a $(PD)/logs/stage_times.txt; \
+	fi
+endef
+
+.PHONY: synth floorplan pins pdn scan place flow-place bumps clean-pd
+
+synth:
+	$(call stage_run,$(PD)/1_synth.v,flow/config.mk $(DESIGN_JSON) $(RTL_FILES) $(FLOW_SDC),\
+	  rm -rf $(ORFS_WORK) && \
+	  $(MAKE) $(ORFS_ARGS) $(ORFS_RESULTS)/1_2_yosys.v > $(PD)/logs/1_synth.log 2>&1 && \
+	  cp $(ORFS_RESULTS)/1_2_yosys.v $(PD)/1_synth.v && \
+	  cp $(ORFS_REPORTS)/synth_stat.txt $(ORFS_REPORTS)/synth_check.txt $(PD)/reports/ && \
+	  flow/vt_share.sh $(PD)/1_synth.v > $(PD)/reports/synth_vt.txt,$(DONT_USE_CELLS))
+	@cat $(PD)/reports/synth_vt.txt
+
+floorplan: synth
+	$(call stage_run,$(PD)/2_floorplan.odb,flow/setup.tcl flow/floorplan.tcl $(PD)/1_synth.v $(FLOW_SDC),\
+	  $(OPENROAD) -log $(PD)/logs/2_floorplan.log flow/floorplan.tcl)
+	@$(MAKE) --no-print-directory pins pdn scan
+
+pins:
+	$(call stage_run,$(PD)/2_pins.odb,flow/setup.tcl flow/pins.tcl $(PD)/2_floorplan.odb,\
+	  $(OPENROAD) -log $(PD)/logs/2_pins.log flow/pins.tcl)
+
+pdn: pins
+	$(call stage_run,$(PD)/2_pdn.odb,flow/setup.tcl flow/pdn.tcl $(PD)/2_pins.odb,\
+	  $(OPENROAD) -log $(PD)/logs/2_pdn.log flow/pdn.tcl)
+
+bumps: pdn
+	$(call stage_run,$(PD)/bumps.toml,flow/bumps.tcl $(PD)/2_pdn.odb,\
+	  $(OPENROAD) -log $(PD)/logs/bumps.log flow/bumps.tcl)
+
+scan: pdn
+	$(call stage_run,$(PD)/2_scan.odb,flow/setup.tcl flow/scan.tcl $(PD)/2_pdn.odb $(FLOW_SDC),\
+	  $(OPENROAD) -log $(PD)/logs/2_scan.log flow/scan.tcl)
+
+place: floorplan
+	$(call stage_run,$(PD)/3_place.odb,flow/setup.tcl flow/place.tcl $(PD)/2_scan.odb $(FLOW_SDC),\
+	  $(OPENROAD) -log $(PD)/logs/3_place.log flow/place.tcl)
+
+flow-place: place
+
+clean-pd:
+	rm -rf $(PD)
+
+-include mk/*.mk

@@ -1,0 +1,55 @@
+source flow/setup.tcl
+load_stage $pd/2_pins.odb
+
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core grid
+# M8 and M9 carry the bumps. VDD straps are centred at 5 um past each multiple of 10 um and VSS
+# straps 5 um further, so every bump of the 50 um grids has a strap of its rail 5 um from its centre.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.04 -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.04 -starts_with POWER
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# The stock via arrays between M6 and M7 and between M8 and M9 break the deck's cut spacing,
+# so both get a wider cut pitch.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# macro grid
+# The core's M5 straps cross the macros, which obstruct M1 to M4 only, and meet their M4 supply stripes.
+define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE -halo {0.54 0.54 0.54 0.54} -grid_over_boundary
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+# checks
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+set unconnected {}
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend unconnected [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+}
+if {[llength $unconnected]} {
+  error "[llength $unconnected] supply pins unconnected: [lrange $unconnected 0 9]"
+}
+
+write_db $pd/2_pdn.odb
+stage_reports 2_pdn 0

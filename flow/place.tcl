@@ -1,0 +1,29 @@
+source flow/setup.tcl
+load_stage $pd/2_scan.odb
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# ports
+buffer_ports
+
+# global placement
+global_placement -timing_driven -routability_driven -density 0.62 -pad_left 1 -pad_right 1
+estimate_parasitics -placement
+
+# electrical repair and legalization
+# The free scan_en net reaches every scan flop, so repair_design buffers it here ahead of timing.
+repair_design
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+write_db $pd/3_place.odb
+stage_reports 3_place
+
+# congestion
+# A global route on a scratch copy gives the overflow that placement leaves for routing.
+global_route -allow_congestion -congestion_report_file $pd/reports/3_place_congestion.rpt
+report_design_area >> $pd/reports/3_place.txt
+save_image -resolution 0.2 -display_option {{Heat Maps/Routing Congestion} true} $pd/images/3_place_congestion.png
