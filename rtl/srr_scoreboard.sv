@@ -49,6 +49,8 @@ module srr_scoreboard
   logic [CONTEXTS-1:0] record_select;
   logic [CONTEXTS-1:0] completion_select;
   logic [CONTEXTS-1:0] decrement;
+  logic [CONTEXTS-1:0] finishing;
+  logic [CONTEXTS-1:0] failing;
   logic [CONTEXTS-1:0] retire_select;
 
   logic [5:0] head;
@@ -115,6 +117,8 @@ module srr_scoreboard
     assign record_select[c] = record_valid & (record_context == 6'(c));
     assign completion_select[c] = completion_context == 6'(c);
     assign decrement[c] = completion_valid & completion_select[c] & live[c];
+    assign finishing[c] = decrement[c] & (count[c] == 7'd1);
+    assign failing[c] = error[c] | (decrement[c] & completion_error);
     assign retire_select[c] = retire & head_select[c];
 
     always_ff @(posedge clk) begin
@@ -173,10 +177,11 @@ module srr_scoreboard
   end
 
   // in-order retire
-  // A retire is allowed only while the completion queue has room for it and for the one already read.
+  // The head also retires on the edge that takes its last completion, which shortens every context's life
+  // by a cycle. A retire is allowed only while the completion queue has room for it and the one already read.
   assign cpl_occupancy = {1'b0, cpl_count} + {2'b00, cpl_valid} + {2'b00, retire_pending};
   assign room = cpl_occupancy <= 3'd3;
-  assign head_done = |(done & head_select);
+  assign head_done = |((done | finishing) & head_select);
   assign retire = head_done & room;
 
   always_ff @(posedge clk) begin
@@ -200,7 +205,7 @@ module srr_scoreboard
   end
 
   always_ff @(posedge clk) begin
-    retire_error <= |(error & head_select);
+    retire_error <= |(failing & head_select);
   end
 
   // context counts
