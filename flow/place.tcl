@@ -23,7 +23,6 @@ write_db $pd/3_place.odb
 stage_reports 3_place
 
 # congestion
-# A global route on a scratch copy gives the overflow that placement leaves for routing.
-global_route -allow_congestion -congestion_report_file $pd/reports/3_place_congestion.rpt
+# A global route after the database is written gives the overflow that placement leaves for routing.
+global_route -allow_congestion -verbose -congestion_report_file $pd/reports/3_place_congestion.rpt
 report_design_area >> $pd/reports/3_place.txt
-save_image -resolution 0.2 -display_option {{Heat Maps/Routing Congestion} true} $pd/images/3_place_congestion.png

@@ -102,5 +102,6 @@ proc stage_reports {stage {placed 1}} {
   }
   puts [exec cat $pd/reports/$stage.txt]
 
-  save_image -resolution 0.2 $pd/images/$stage.png
+  save_image -resolution 0.2 -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
+    $pd/images/$stage.png
 }
