@@ -34,7 +34,11 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": []
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload", "+test=split", "+test=latency",
+                 "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3",
+                 "+test=bist_apb", "+test=bist_tap", "+test=resets +part=apb", "+test=resets +part=tap",
+                 "+test=cases"]
   },
   "spec": "doc/spec.rst",
   "model": "tb/srr_ref_model.sv",
