@@ -192,6 +192,75 @@ package srr_ref_model;
     return word;
   endfunction
 
+  parameter int STYLE_RANDOM = 0;
+  parameter int STYLE_ONE_RUN = 1;
+  parameter int STYLE_SPLIT = 2;
+
+  // window contents of the test styles
+  function automatic entry_t make_entry(logic [35:0] key, int style);
+    /*verilator no_inline_task*/
+    entry_t entry;
+    int depth;
+    int owner;
+    int density;
+    int sector;
+    int length;
+    entry.valid = 1'b1;
+    entry.tag = key_tag(key);
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      entry.bitmap[layer] = {$urandom, $urandom};
+      entry.extent[layer] = {$urandom, $urandom};
+    end
+    case (style)
+      STYLE_ONE_RUN: begin
+        entry.depth_m1 = 3'($urandom_range(7));
+        depth = int'(entry.depth_m1) + 1;
+        owner = $urandom_range(depth);
+        for (int layer = 0; layer < depth; layer++) begin
+          if (layer < owner) begin
+            entry.bitmap[layer] = '0;
+          end
+          else if (layer == owner) begin
+            entry.bitmap[layer] = '1;
+          end
+        end
+      end
+      STYLE_SPLIT: begin
+        entry.depth_m1 = 3'($urandom_range(7, 1));
+        depth = int'(entry.depth_m1) + 1;
+        sector = 0;
+        owner = 0;
+        while (sector < SECTORS) begin
+          owner = (owner + $urandom_range(depth, 1)) % (depth + 1);
+          length = $urandom_range(100) < 80 ? 1 : 2;
+          for (int step = 0; step < length && sector < SECTORS; step++) begin
+            for (int layer = 0; layer < depth; layer++) begin
+              entry.bitmap[layer][sector] = layer == owner ? 1'b1 : (layer < owner ? 1'b0 : entry.bitmap[layer][sector]);
+            end
+            sector++;
+          end
+        end
+      end
+      default: begin
+        entry.depth_m1 = 3'($urandom_range(7));
+        for (int layer = 0; layer < LAYERS; layer++) begin
+          density = $urandom_range(5);
+          for (int bit_number = 0; bit_number < SECTORS; bit_number++) begin
+            case (density)
+              0: entry.bitmap[layer][bit_number] = 1'b0;
+              1: entry.bitmap[layer][bit_number] = $urandom_range(99) < 5;
+              2: entry.bitmap[layer][bit_number] = $urandom_range(99) < 30;
+              3: entry.bitmap[layer][bit_number] = $urandom_range(99) < 90;
+              4: entry.bitmap[layer][bit_number] = 1'b1;
+              default: entry.bitmap[layer][bit_number] = (bit_number / 8) % 2 == layer % 2;
+            endcase
+          end
+        end
+      end
+    endcase
+    return entry;
+  endfunction
+
   function automatic string status_name(logic [1:0] status);
     case (status)
       STATUS_OK: return "ok";

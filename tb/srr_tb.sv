@@ -226,7 +226,6 @@ module srr_tb;
   localparam int READY_NEVER = 3;
 
   function automatic policy_t policy(int mode, int percent = 50, int high_max = 8, int low_max = 8);
-    /*verilator no_inline_task*/
     policy_t value;
     value.mode = mode;
     value.percent = percent;
@@ -318,9 +317,6 @@ module srr_tb;
 
   window_t windows[$];
 
-  localparam int STYLE_RANDOM = 0;
-  localparam int STYLE_ONE_RUN = 1;
-  localparam int STYLE_SPLIT = 2;
 
   // reset tracking
   int     core_low_samples;
@@ -621,71 +617,6 @@ module srr_tb;
     job.has_reissue = has_reissue;
     job.key = key;
     fill_jobs.push_back(job);
-  endfunction
-
-  // window contents
-  function automatic entry_t make_entry(logic [35:0] key, int style);
-    /*verilator no_inline_task*/
-    entry_t entry;
-    int depth;
-    int owner;
-    int density;
-    int sector;
-    int length;
-    entry.valid = 1'b1;
-    entry.tag = key_tag(key);
-    for (int layer = 0; layer < LAYERS; layer++) begin
-      entry.bitmap[layer] = {$urandom, $urandom};
-      entry.extent[layer] = {$urandom, $urandom};
-    end
-    case (style)
-      STYLE_ONE_RUN: begin
-        entry.depth_m1 = 3'($urandom_range(7));
-        depth = int'(entry.depth_m1) + 1;
-        owner = $urandom_range(depth);
-        for (int layer = 0; layer < depth; layer++) begin
-          if (layer < owner) begin
-            entry.bitmap[layer] = '0;
-          end
-          else if (layer == owner) begin
-            entry.bitmap[layer] = '1;
-          end
-        end
-      end
-      STYLE_SPLIT: begin
-        entry.depth_m1 = 3'($urandom_range(7, 1));
-        depth = int'(entry.depth_m1) + 1;
-        sector = 0;
-        owner = 0;
-        while (sector < SECTORS) begin
-          owner = (owner + $urandom_range(depth, 1)) % (depth + 1);
-          length = $urandom_range(100) < 80 ? 1 : 2;
-          for (int step = 0; step < length && sector < SECTORS; step++) begin
-            for (int layer = 0; layer < depth; layer++) begin
-              entry.bitmap[layer][sector] = layer == owner ? 1'b1 : (layer < owner ? 1'b0 : entry.bitmap[layer][sector]);
-            end
-            sector++;
-          end
-        end
-      end
-      default: begin
-        entry.depth_m1 = 3'($urandom_range(7));
-        for (int layer = 0; layer < LAYERS; layer++) begin
-          density = $urandom_range(5);
-          for (int bit_number = 0; bit_number < SECTORS; bit_number++) begin
-            case (density)
-              0: entry.bitmap[layer][bit_number] = 1'b0;
-              1: entry.bitmap[layer][bit_number] = $urandom_range(99) < 5;
-              2: entry.bitmap[layer][bit_number] = $urandom_range(99) < 30;
-              3: entry.bitmap[layer][bit_number] = $urandom_range(99) < 90;
-              4: entry.bitmap[layer][bit_number] = 1'b1;
-              default: entry.bitmap[layer][bit_number] = (bit_number / 8) % 2 == layer % 2;
-            endcase
-          end
-        end
-      end
-    endcase
-    return entry;
   endfunction
 
   function automatic logic [127:0] command_for(logic [35:0] key, int offset, int count);
@@ -1064,7 +995,6 @@ module srr_tb;
   longint     tap_update_cycle;
 
   function automatic tap_state_t tap_next(tap_state_t state, bit tms);
-    /*verilator no_inline_task*/
     case (state)
       TLR: return tms ? TLR : RTI;
       RTI: return tms ? SELECT_DR : RTI;
