@@ -92,6 +92,7 @@ module srr_intake
   logic r2_valid;
   logic r2_data;
   logic r2_hold;
+  logic local_hold;
   logic r2_clk;
   logic [COMMAND_BITS-1:0] r2_command;
   logic [5:0] r2_context;
@@ -128,9 +129,11 @@ module srr_intake
   logic [30:0] tag_fields;
 
   logic write_now;
-  logic read_valid;
+  logic read_held;
+  logic read_free;
   logic read_now;
-  logic [7:0] read_index;
+  logic [7:0] address_held;
+  logic [7:0] address_free;
   logic [7:0] write_address;
 
   logic punt_enqueue;
@@ -150,8 +153,10 @@ module srr_intake
   logic punt_three;
 
   // pipeline stalls
+  // resolver_hold arrives late from the splitter, so it enters each stall term last
   assign capture_hold = resolver_hold | (capture_stage_valid & capture_miss & punt_full);
-  assign r2_hold = capture_hold | (r2_valid & ~r2_data);
+  assign local_hold = (capture_stage_valid & capture_miss & punt_full) | (r2_valid & ~r2_data);
+  assign r2_hold = resolver_hold | local_hold;
   assign r1_free = ~r1_valid | ~r2_hold;
 
   // command skid and intake register
@@ -239,9 +244,9 @@ module srr_intake
   assign fill_last_write = fill_write_beat[8];
   assign fill_write = |fill_write_beat;
   assign write_now = sweep_active | fill_write;
-  assign read_valid = r2_hold ? r2_valid : r1_valid;
-  assign read_now = ~write_now & read_valid;
-  assign read_index = r2_hold ? r2_index : r1_index;
+  assign read_held = ~write_now & r2_valid;
+  assign read_free = ~write_now & r1_valid;
+  assign read_now = r2_hold ? read_held : read_free;
 
   always_comb begin
     write_address = fill_index;
@@ -251,7 +256,10 @@ module srr_intake
       write_address = fill_buffer[FILL_INDEX_LSB +: 8];
   end
 
-  assign memory_address = write_now ? write_address : read_index;
+  // both candidate addresses are formed ahead of the stall, which then selects between them
+  assign address_held = write_now ? write_address : r2_index;
+  assign address_free = write_now ? write_address : r1_index;
+  assign memory_address = r2_hold ? address_held : address_free;
   assign memory_wdata = fill_buffer;
 
   assign tag_fields = fill_header_write ? fill_buffer[FILL_TAG_LSB +: 31] : {fill_depth, fill_tag};
