@@ -1,7 +1,7 @@
 package srr_pkg;
 
   // sizing
-  parameter int SLOTS = 16;
+  parameter int SLOTS = 11;
   parameter int SECTORS = 64;
   parameter int LAYERS = 8;
   parameter int CONTEXTS = 64;
