@@ -8,8 +8,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
-# M8 and M9 carry the bumps. VDD straps are centred at 5 um past each multiple of 10 um and VSS
-# straps 5 um further, so every bump of the 50 um grids has a strap of its rail 5 um from its centre.
+# M8 and M9 carry the bumps. VDD straps are centred 4.2 um past each multiple of 10 um and VSS
+# straps 5 um further, so every bump of the 50 um grids has a strap of its rail within 6 um of its centre.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
