@@ -93,6 +93,8 @@ module srr_intake
   logic r2_data;
   logic r2_hold;
   logic local_hold;
+  logic resolver_hold_last;
+  logic read_stall;
   logic r2_clk;
   logic [COMMAND_BITS-1:0] r2_command;
   logic [5:0] r2_context;
@@ -153,10 +155,21 @@ module srr_intake
   logic punt_three;
 
   // pipeline stalls
-  // resolver_hold arrives late from the splitter, so it enters each stall term last
   assign capture_hold = resolver_hold | (capture_stage_valid & capture_miss & punt_full);
   assign local_hold = (capture_stage_valid & capture_miss & punt_full) | (r2_valid & ~r2_data);
   assign r2_hold = resolver_hold | local_hold;
+
+  // The splitter's hold crosses the die, too late to steer the macro address in the same cycle, so the
+  // read is steered by last cycle's hold. A read steered wrongly leaves the read stage without data, and
+  // it is issued again in the next cycle, at the cost of one bubble at each edge of the hold.
+  always_ff @(posedge clk) begin
+    if (reset_core)
+      resolver_hold_last <= 1'b0;
+    else
+      resolver_hold_last <= resolver_hold;
+  end
+
+  assign read_stall = resolver_hold_last | local_hold;
   assign r1_free = ~r1_valid | ~r2_hold;
 
   // command skid and intake register
@@ -238,15 +251,15 @@ module srr_intake
   assign r1_tag = r1_key[35:8];
 
   // memory port
-  // The read issued in a cycle is for the command that holds the read stage in the next one, and a write
-  // takes the port, so the read stage then has no data and reads again.
+  // The read issued in a cycle is meant for the command that holds the read stage in the next one, and a
+  // write takes the port, so the read stage then has no data and reads again.
   assign fill_header_write = fill_write_beat[0];
   assign fill_last_write = fill_write_beat[8];
   assign fill_write = |fill_write_beat;
   assign write_now = sweep_active | fill_write;
   assign read_held = ~write_now & r2_valid;
   assign read_free = ~write_now & r1_valid;
-  assign read_now = r2_hold ? read_held : read_free;
+  assign read_now = read_stall ? read_held : read_free;
 
   always_comb begin
     write_address = fill_index;
@@ -259,7 +272,7 @@ module srr_intake
   // both candidate addresses are formed ahead of the stall, which then selects between them
   assign address_held = write_now ? write_address : r2_index;
   assign address_free = write_now ? write_address : r1_index;
-  assign memory_address = r2_hold ? address_held : address_free;
+  assign memory_address = read_stall ? address_held : address_free;
   assign memory_wdata = fill_buffer;
 
   assign tag_fields = fill_header_write ? fill_buffer[FILL_TAG_LSB +: 31] : {fill_depth, fill_tag};
@@ -280,7 +293,7 @@ module srr_intake
       r2_valid <= 1'b0;
       r2_data <= 1'b0;
     end else begin
-      r2_data <= read_now;
+      r2_data <= read_now & (read_stall == r2_hold);
       if (!r2_hold)
         r2_valid <= r1_valid;
     end
