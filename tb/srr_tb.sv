@@ -1,7 +1,8 @@
 `timescale 1ns/1ps
 
 // runs and the cases they cover
-//   workload  sustained one-run hits, command_rate and subread_rate, every completion field checked (R1)
+//   workload  sustained one-run hits, command_rate and subread_rate, every completion field checked (R1),
+//             every sub-read completed 16 to 48 cycles after its handshake
 //   split     17 to 64 runs a command back to back, split_subread_rate (R3)
 //   latency   one command at a time, first_subread_cycles (R4)
 //   random    hits, misses, range errors, backend errors and strays back to back (R1), sub_ready held low for
@@ -295,6 +296,7 @@ module srr_tb;
     logic [5:0] context_number;
     logic [5:0] index;
     bit         error;
+    longint     issued;
     longint     due;
   } backend_entry_t;
 
@@ -307,6 +309,12 @@ module srr_tb;
   bit             backend_held[CONTEXTS];
   bit             backend_hold_next;
   int             backend_hold_context;
+  bit             backend_paced;
+  bit             backend_slots[longint];
+  longint         subcpl_issued;
+  bit             completion_window_check;
+  longint         completion_delay_shortest;
+  longint         completion_delay_longest;
 
   // windows known to the bench
   typedef struct {
@@ -490,8 +498,11 @@ module srr_tb;
         if (subcpl_is_stray) begin
           model.stray();
         end
-        else if (!core_in_reset && !model.subread_completion(subcpl_data[5:0], subcpl_data[SUBCPL_ERROR_BIT])) begin
-          fail($sformatf("backend completion %08h names no outstanding sub-read", subcpl_data));
+        else begin
+          completion_delay(cycle - subcpl_issued);
+          if (!core_in_reset && !model.subread_completion(subcpl_data[5:0], subcpl_data[SUBCPL_ERROR_BIT])) begin
+            fail($sformatf("backend completion %08h names no outstanding sub-read", subcpl_data));
+          end
         end
       end
       if (latency_on && latency_waiting && sub_valid) begin
@@ -556,14 +567,48 @@ module srr_tb;
   bit fill_fired;
   bit subcpl_fired;
 
+  // completion handshake against its sub-read handshake
+  function automatic void completion_delay(longint delay);
+    if (delay < completion_delay_shortest) begin
+      completion_delay_shortest = delay;
+    end
+    if (delay > completion_delay_longest) begin
+      completion_delay_longest = delay;
+    end
+    if (completion_window_check) begin
+      assert (delay >= 16 && delay <= 48)
+        else fail($sformatf("sub-read completion %08h handed over %0d cycles after its sub-read, outside 16 to 48",
+                            subcpl_data, delay));
+    end
+  endfunction
+
   // backend takes a sub-read
   function automatic void backend_take(logic [127:0] word);
     backend_entry_t entry;
+    longint free[$];
     entry.context_number = word[5:0];
     entry.index = word[11:6];
     entry.error = $urandom_range(99) < backend_error_percent;
+    entry.issued = cycle;
     // presented one drive ahead, so the handshake falls the drawn number of cycles after the sub-read
     entry.due = cycle + $urandom_range(backend_max, backend_min) - 1;
+    // a paced backend books the completion port for the handshake cycle, so that no completion waits behind another
+    if (backend_paced) begin
+      for (longint slot = cycle + backend_min; slot <= cycle + backend_max; slot++) begin
+        if (!backend_slots.exists(slot)) begin
+          free.push_back(slot);
+        end
+      end
+      if (free.size() == 0) begin
+        fail($sformatf("no free completion cycle within %0d to %0d cycles of sub-read %032h",
+                       backend_min, backend_max, word));
+      end
+      else begin
+        entry.due = free[$urandom_range(free.size() - 1)];
+        backend_slots[entry.due] = 1'b1;
+        entry.due--;
+      end
+    end
     if (entry.error) begin
       errors_sent++;
     end
@@ -768,6 +813,7 @@ module srr_tb;
     // backend, reset together with rst_n
     if (!rst_n) begin
       backend.delete();
+      backend_slots.delete();
       stray_queue.delete();
       subcpl_valid = 1'b0;
       for (int number = 0; number < CONTEXTS; number++) begin
@@ -794,6 +840,10 @@ module srr_tb;
           subcpl_data[31:13] = reserved_percent > 0 ? 19'($urandom) : 19'd0;
           subcpl_valid = 1'b1;
           subcpl_is_stray = 1'b0;
+          subcpl_issued = entry.issued;
+          if (backend_paced) begin
+            backend_slots.delete(entry.due + 1);
+          end
         end
         else if (idle_junk) begin
           subcpl_data = $urandom;
@@ -1447,6 +1497,10 @@ module srr_tb;
     backend_max = 48;
     backend_error_percent = 0;
     backend_hold_next = 1'b0;
+    backend_paced = 1'b0;
+    completion_window_check = 1'b0;
+    completion_delay_shortest = 64'd1 << 40;
+    completion_delay_longest = 0;
     latency_on = 1'b0;
     latency_worst = 0;
   endtask
@@ -1519,6 +1573,8 @@ module srr_tb;
     real start_ns;
     real command_rate;
     real subread_rate;
+    backend_paced = 1'b1;
+    completion_window_check = 1'b1;
     power_on_reset();
     fill_windows(40, STYLE_ONE_RUN, 0);
     forget_overwritten();
@@ -1539,6 +1595,8 @@ module srr_tb;
     $display("FIGURE workload_to_ns %0.1f", $realtime);
     feed_left = 0;
     wait_quiet(5000, "workload");
+    $display("sub-read completions %0d to %0d cycles after their sub-reads", completion_delay_shortest,
+             completion_delay_longest);
     if (model.count.punts != 0) begin
       fail($sformatf("workload of hits gave %0d punts", model.count.punts));
     end
