@@ -137,6 +137,9 @@ module srr_intake
   logic [7:0] address_held;
   logic [7:0] address_free;
   logic [7:0] write_address;
+  logic port_write;
+  logic [7:0] port_address;
+  logic sweep_continues;
 
   logic punt_enqueue;
   logic punt_full;
@@ -257,8 +260,8 @@ module srr_intake
   assign fill_last_write = fill_write_beat[8];
   assign fill_write = |fill_write_beat;
   assign write_now = sweep_active | fill_write;
-  assign read_held = ~write_now & r2_valid;
-  assign read_free = ~write_now & r1_valid;
+  assign read_held = ~port_write & r2_valid;
+  assign read_free = ~port_write & r1_valid;
   assign read_now = read_stall ? read_held : read_free;
 
   always_comb begin
@@ -270,8 +273,37 @@ module srr_intake
   end
 
   // both candidate addresses are formed ahead of the stall, which then selects between them
-  assign address_held = write_now ? write_address : r2_index;
-  assign address_free = write_now ? write_address : r1_index;
+  // write address and write cycle registered ahead
+  // The macro address path crosses the whole row, so the write port state is formed a cycle early from
+  // the sweep counter and the accepted fill beat, and leaves here straight from registers.
+  assign sweep_continues = sweep_active & (sweep_address != 8'd255);
+
+  always_ff @(posedge clk) begin
+    if (reset_core) begin
+      port_write <= 1'b1;
+      port_address <= 8'd0;
+    end else begin
+      port_write <= sweep_continues | fill_accept;
+      if (sweep_continues)
+        port_address <= sweep_address + 8'd1;
+      else if (fill_header_accept)
+        port_address <= fill_data[FILL_INDEX_LSB +: 8];
+      else if (fill_header_write)
+        port_address <= fill_buffer[FILL_INDEX_LSB +: 8];
+      else
+        port_address <= fill_index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_core) begin
+      assert (port_write == write_now);
+      assert (!write_now || port_address == write_address);
+    end
+  end
+
+  assign address_held = port_write ? port_address : r2_index;
+  assign address_free = port_write ? port_address : r1_index;
   assign memory_address = read_stall ? address_held : address_free;
   assign memory_wdata = fill_buffer;
 
