@@ -36,14 +36,25 @@ The splitter hold is free in every cycle, and the capture stage also holds a
 miss while the punt queue is full. Held stages keep their contents, empty or
 not. A fill beat is written in the cycle after its handshake and takes the
 single port, and the last extent word is written together with the valid tag
-word. The memories drive unknown data after a cycle without a read, so a held
-R2 reads its entry again, and R2 also holds in the cycle after a fill write.
-Memory words are fill version numbers per window.
+word. Memory words are fill version numbers per window.
 
-The model checks that cycle 2 never captures unknown data, that a hit never sees
-a mix of versions, that a command accepted after the last beat of a fill sees
-the new entry, that commands keep their order, and that from every state the
-pipe can drain.
+The splitter hold reaches the intake too late to steer the memory address in
+the same cycle. The address is therefore steered by the read stall, which is the
+splitter hold of the previous cycle or a local hold. The local hold is a miss in
+the capture stage while the punt queue is full, or R2 without data. R2 and the
+stages behind it advance on the true hold, which is the splitter hold of the
+current cycle or the local hold. When the read stall is high the read is for
+R2's own command, and otherwise for the command in R1. R2 has data in the next
+cycle only if a read was issued and the read stall equals the true hold
+(``read_stall == r2_hold``). Otherwise R2 holds and reads its entry again, which
+costs one bubble at each edge of the splitter hold. A fill write issues no read,
+so R2 also holds in the cycle after it. The memories drive unknown data after a
+cycle without a read. Each read carries the command whose address it used.
+
+The model checks that cycle 2 never captures unknown data or data read for
+another command, that a hit never sees a mix of versions, that a command
+accepted after the last beat of a fill sees the new entry, that commands keep
+their order, and that from every state the pipe can drain.
 
 Sizes and results
 -----------------
@@ -59,12 +70,12 @@ Sizes and results
      - 2 windows, 2 contexts, 2 sub-reads a command, 4 host tags, 2 commands
        between intake and tag compare, punt queue of 1
      - 6,595,791
-     - 56 s
+     - 63 s
    * - ``srr_pipeline``
      - 2 windows, skid buffer and 3 stages, punt queue of 1, 2 versions a
        window
-     - 739,608
-     - 73 s, with the drain check
+     - 1,240,800
+     - 141 s, with the drain check
 
 The punt queue is one entry deep in both models against four in the design,
 because every finding below occurs at any finite depth.
@@ -116,6 +127,13 @@ BIST. The testbench case named for each finding reproduces its counterexample.
        and R2 captures unknown data in the next cycle. A fill write in the
        last cycle of a hold loses the replayed read in the same way.
      - R2 holds in the cycle after a fill write and reads its entry again.
+   * - ``STEERING_CHECKED``
+     - Commands A and B are accepted in consecutive cycles, and the splitter
+       hold rises for one cycle with A in R2. The read is steered by the low
+       hold of the cycle before, so it reads the entry of B while A holds, and
+       A captures that data when the hold falls.
+     - R2 takes data only from a read whose read stall equals its true hold,
+       and otherwise holds and reads its own entry again.
 
 Testbench cases:
 
@@ -140,6 +158,11 @@ Testbench cases:
   holds the capture stage with a command in R2, and a fill beat is accepted in
   the last cycle before ``punt_ready`` rises. The command in R2 resolves from
   known data one cycle later.
+* case ``hold_edge_between_windows``: commands for a valid window and an
+  invalid one are sent in alternate cycles while ``sub_ready`` is dropped and
+  raised at random, so that the splitter hold rises and falls in every phase
+  against the commands in R1 and R2. Every command hits or is punted as its
+  own window's entry requires.
 * case ``command_after_last_fill_beat``: commands for one window are sent every
   cycle while its fill is written. The command accepted in the cycle after the
   last beat hits the new entry, and every command before it sees the old
@@ -161,3 +184,7 @@ above. The models also rest on these, which the specification must state:
   for that tag, each in command order.
 * The cycle after a fill write is a hold of R2, R1 and the skid buffer, so a
   fill of nine beats takes the intake for up to ten cycles.
+* The memory address is steered by the splitter hold of the previous cycle, and
+  R2 replays a read that the current hold proved wrong. Each rise and each fall
+  of the splitter hold can therefore cost one further cycle of R2, R1 and the
+  skid buffer.

@@ -29,7 +29,8 @@ COUNTEREXAMPLES := \
   srr_messages:PUNTS_TAKEN_FREELY:deadlock \
   srr_messages:PUNTS_TAKEN_FREELY+BIST_STARTS:deadlock \
   srr_messages:BIST_WAITS_FOR_FILL:a-valid-window-entry-is-one-fill \
-  srr_pipeline:REPLAY_AFTER_WRITE:cycle-2-captures-unknown-read-data
+  srr_pipeline:REPLAY_AFTER_WRITE:cycle-2-captures-unknown-read-data \
+  srr_pipeline:STEERING_CHECKED:cycle-2-captures-data-read-for-another-command
 
 model-counterexamples:
 	mkdir -p $(MODEL_DIR)/counterexamples

@@ -13,6 +13,9 @@ const
   -- the read stage holds for a replayed read in the cycle after a fill write
   REPLAY_AFTER_WRITE: true;
 
+  -- the read stage takes data only from a read steered by the true hold
+  STEERING_CHECKED: true;
+
 type
   window_t: 0..WINDOWS-1;
   version_t: 0..VERSIONS-1;
@@ -28,8 +31,10 @@ type
     word: array [word_t] of version_t;
   end;
 
+  -- sequence names the command whose address was read
   read_t: record
     unknown: boolean;
+    sequence: sequence_t;
     data: entry_t;
   end;
 
@@ -63,7 +68,8 @@ var
   stage1: command_t;
   stage2: command_t;
   stage3: stage3_t;
-  wrote: boolean;
+  read_data: boolean;
+  hold_last: boolean;
 
   punt_count: 0..PUNT_DEPTH;
   fill: fill_t;
@@ -115,7 +121,8 @@ begin
   undefine fill;
   fill.full := false;
   cmd_ready := true;
-  wrote := false;
+  read_data := false;
+  hold_last := false;
   next_sequence := 0;
   out_sequence := 0;
   firmware_beat := 0;
@@ -130,34 +137,44 @@ ruleset cmd_valid: boolean; cmd_window: window_t;
     & ((fill_valid & firmware_beat = 0) | header_window = 0)
   ==>
   var
+    punt_stall: boolean;
     hold3: boolean;
+    local_hold: boolean;
     hold: boolean;
+    read_stall: boolean;
     write: boolean;
+    steered: command_t;
     read: boolean;
-    read_window: window_t;
     incoming: command_t;
     new_read: read_t;
     w: window_t;
   begin
 
-    -- holds, each from registered state
-    hold3 := split_hold | (stage3.full & !stage3.hit & punt_count = PUNT_DEPTH);
-    hold := hold3 | (wrote & REPLAY_AFTER_WRITE);
+    -- holds
+    punt_stall := stage3.full & !stage3.hit & punt_count = PUNT_DEPTH;
+    hold3 := split_hold | punt_stall;
+    local_hold := punt_stall | (stage2.full & !read_data);
+    hold := split_hold | local_hold;
 
-    -- single memory port, with the held read stage replayed
+    -- The splitter hold arrives too late for the read address, so the read is
+    -- steered by last cycle's hold and can miss the command that R2 holds next.
+    read_stall := hold_last | local_hold;
+
+    -- single memory port
     write := fill.full;
-    read := false;
-    undefine read_window;
-    if !write then
-      if hold then
-        if stage2.full then
-          read := true;
-          read_window := stage2.window;
-        endif;
-      elsif stage1.full then
-        read := true;
-        read_window := stage1.window;
-      endif;
+    if read_stall then
+      steered := stage2;
+    else
+      steered := stage1;
+    endif;
+    read := !write & steered.full;
+    if REPLAY_AFTER_WRITE then
+      read_data := read;
+    else
+      read_data := steered.full;
+    endif;
+    if STEERING_CHECKED then
+      read_data := read_data & (read_stall = hold);
     endif;
 
     -- command handshake on the registered ready
@@ -190,6 +207,8 @@ ruleset cmd_valid: boolean; cmd_window: window_t;
     if !hold then
       if stage2.full then
         assert !read_out.unknown "cycle 2 captures unknown read data";
+        assert read_out.sequence = stage2.sequence
+          "cycle 2 captures data read for another command";
         if read_out.data.window_valid then
           for k: word_t do
             assert read_out.data.word[k] = read_out.data.tag_version
@@ -229,12 +248,13 @@ ruleset cmd_valid: boolean; cmd_window: window_t;
     new_read.unknown := true;
     if read then
       new_read.unknown := false;
-      new_read.data := table[read_window];
+      new_read.sequence := steered.sequence;
+      new_read.data := table[steered.window];
     endif;
     read_out := new_read;
+    hold_last := split_hold;
 
     -- fill write, one beat in the cycle after its handshake
-    wrote := write;
     if write then
       w := fill.window;
       if fill.beat = 0 then
