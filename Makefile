@@ -36,7 +36,7 @@ define stage_run
 	fi
 endef
 
-.PHONY: synth floorplan pins pdn scan place flow-place bumps clean-pd
+.PHONY: synth floorplan pins pdn scan place stitch flow-place bumps clean-pd
 
 synth:
 	$(call stage_run,$(PD)/1_synth.v,flow/config.mk $(DESIGN_JSON) $(RTL_FILES) $(FLOW_SDC),\
@@ -71,6 +71,10 @@ scan: pdn
 place: floorplan
 	$(call stage_run,$(PD)/3_place.odb,flow/setup.tcl flow/place.tcl $(PD)/2_scan.odb $(FLOW_SDC),\
 	  $(OPENROAD) -log $(PD)/logs/3_place.log flow/place.tcl)
+
+stitch: place
+	$(call stage_run,$(PD)/3_stitch.odb,flow/setup.tcl flow/stitch.tcl $(PD)/3_place.odb $(FLOW_SDC),\
+	  $(OPENROAD) -log $(PD)/logs/3_stitch.log flow/stitch.tcl)
 
 flow-place: place
 

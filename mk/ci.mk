@@ -1,9 +1,8 @@
 CI_CONFIG := signoff/skien_srr.toml
-CI_PLACED := build/pd/3_place.odb
+CI_PLACED := $(PD)/3_stitch.odb
 CI_THREADS := 4
 
-# set to 0 once the placement stage stitches the scan chains
-SCAN_UNSTITCHED ?= 1
+SCAN_UNSTITCHED ?= 0
 
 .PHONY: ci ci-function ci-place ci-early ci-floorplan
 
@@ -25,7 +24,7 @@ ci-function:
 	signoff run $(CI_CONFIG) --only lock,design,bench --out build/signoff/ci-function -j $(CI_THREADS)
 
 ci-place:
-	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory stitch
 
 ci-early:
 	signoff run $(CI_CONFIG) --early $(CI_PLACED) --out build/signoff/ci-early -j $(CI_THREADS)
