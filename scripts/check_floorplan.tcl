@@ -333,13 +333,15 @@ proc output_net {inst} {
 }
 
 # the scan input, lockup latch or scan output that a chain net leads to, through repeaters
+# A flop that also drives a functional output reaches that port through its buffer, so only
+# scan outputs count as chain ends.
 proc next_links {net depth} {
   set found {}
   if {$net eq "NULL" || $depth > 4} {
     return $found
   }
   foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "OUTPUT"} {
+    if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
       lappend found [list port [$bterm getName]]
     }
   }
@@ -418,8 +420,17 @@ if {$unstitched == 16 && $unstitched_allowed} {
     "[llength $lengths] of 16 chains traced from scan_in to scan_out[expr {[llength $broken] ? ": [some $broken]" : ""}]"
   verdict [expr {[llength $lengths] == 16 && $spread <= 2.0}] scan/balance \
     [format "lengths %d to %d flops, %.1f%% apart (at most 2%%)" $shortest $longest $spread]
-  set off [expr {$scan_flops - [llength [lsort -unique $on_chains]]}]
-  verdict [expr {$off == 0}] scan/coverage "$off of $scan_flops scan flops on no chain"
+  set chained [dict create]
+  foreach name $on_chains {
+    dict set chained $name 1
+  }
+  set off {}
+  foreach inst [$block getInsts] {
+    if {[is_scan_flop $inst] && ![dict exists $chained [$inst getName]]} {
+      lappend off [$inst getName]
+    }
+  }
+  verdict [expr {[llength $off] == 0}] scan/coverage "[llength $off] of $scan_flops scan flops on no chain[expr {[llength $off] ? ": [some $off]" : ""}]"
 }
 
 finish
