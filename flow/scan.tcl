@@ -60,7 +60,7 @@ if {[llength $stray]} {
 # drive, flavour and clock edge. Both have QN only, so the function is unchanged. The scan input
 # takes the data net until the chains are stitched after placement, which leaves shift transparent.
 # The TAP and the reset synchronizers keep control of test access and stay off the chains.
-set excluded {^u_tap[./]|reset_sync}
+set excluded {^u_tap[./]|^u_reset_(core|apb)[./]}
 set swapped [dict create]
 set kept 0
 set unscannable {}
