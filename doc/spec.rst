@@ -92,19 +92,19 @@ The first sub-read of a command leaves in cycle 7, one cycle inside the hard bud
 Pass control
 ~~~~~~~~~~~~
 
-One pass yields up to ``SLOTS`` sub-reads. The first pass of a command carries runs 0 to ``SLOTS`` − 1, the second the next ``SLOTS`` runs, and so on, so a command of 64 runs takes four passes at ``SLOTS`` = 16. The extent records travel with their command from cycle 2 to cycle 6 and are held in the splitter for the further passes. The splitter takes the next command only after the last pass of the current one has been formed.
+One pass yields up to ``SLOTS`` sub-reads. The first pass of a command carries runs 0 to ``SLOTS`` − 1, the second the next ``SLOTS`` runs, and so on, so a command of 64 runs takes six passes at ``SLOTS`` = 11. The extent records travel with their command from cycle 2 to cycle 6 and are held in the splitter for the further passes. The splitter takes the next command only after the last pass of the current one has been formed.
 
 Hold
 ~~~~
 
-The pipeline has a single hold. The splitter raises it when it cannot take the record in R4 at the next edge, because R5 is still busy with further passes or the compaction stage and pass buffer are full. The resolver passes it on unchanged. The intake then holds its capture stage, its read stage (R2), the intake register (R1) and the skid buffer. The capture stage also holds a miss while the punt queue is full. Every hold is an OR of registered conditions, because it steers the memory address in the same cycle.
+The pipeline has a single hold. The splitter raises it when it cannot take the record in R4 at the next edge, because R5 is still busy with further passes or the compaction stage and pass buffer are full. The resolver passes it on unchanged. The intake then holds its capture stage, its read stage (R2), the intake register (R1) and the skid buffer. The capture stage also holds a miss while the punt queue is full. Every hold is an OR of registered conditions, so that it reaches the stages ahead of the splitter early in the cycle.
 
 Bubbles are not squeezed out. While the hold is high every stage ahead of the splitter keeps its contents, empty or not. Squeezing would make each stage's hold depend on the valid bits of all later stages, a chain too deep for one cycle at 850 MHz. In steady operation the pipeline is full and nothing is lost.
 
 Read replay
 ~~~~~~~~~~~
 
-The macros drive unknown data on ``rd_out`` in any cycle that follows a cycle without a read. A read is therefore issued only for a command whose data has a register to land in. The read issued in cycle *t* is for the command that will be in R2 in cycle *t* plus 1. When R2 holds, the address multiplexer selects R2's own command and reads its entry again, and otherwise it selects the command in R1. A fill or sweep write takes the single port of the memories, so a write in cycle *t* leaves R2 without data in the next cycle, and R2 holds for a replayed read. A command always uses the data of its last read.
+The macros drive unknown data on ``rd_out`` in any cycle that follows a cycle without a read. A read is therefore issued only for a command whose data has a register to land in. The read issued in cycle *t* is meant for the command that will be in R2 in cycle *t* plus 1. The splitter's hold crosses the die and arrives too late to steer the macro address in the same cycle, so the address multiplexer is steered by the hold of cycle *t* minus 1, together with the intake's own registered hold terms (a miss waiting for the punt queue, and R2 without data). When the steering selects R2, its entry is read again, and otherwise the command in R1 is read. R2 takes the data only when the steering agreed with the hold that actually applied in cycle *t*. A misdirected read leaves R2 without data, and R2 holds for a replayed read in the next cycle, so each rise and each fall of the splitter's hold can cost one bubble. A fill or sweep write takes the single port of the memories, so a write in cycle *t* also leaves R2 without data in the next cycle. The write cycle and the write address are registered one cycle ahead from the sweep counter and the accepted fill beat, so that they too leave for the macros straight from registers. A command always uses the data of its last read.
 
 Contexts and completions
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -497,9 +497,23 @@ Size
      - Standard-cell area
      - Utilization
      - Run
+   * - 8
+     - 42,322
+     -
+     -
+     -
+     - run 01
+   * - 11
+     - 49,987
+     - 48,900 (taps aside)
+     - 7,050 um2
+     - 50.8%
+     - run 01
    * - 16
-     - not yet run
-     - not yet run
-     - not yet run
-     - not yet run
-     - first synthesis and first placement
+     - 59,927
+     - 58,857 (taps aside)
+     - 8,215 um2
+     - 54.0%
+     - run 01
+
+``SLOTS`` is 11. The placed count excludes the 3,956 tap cells. The standard-cell areas are the placed design's cell area less the 11,821 um2 of the macros.
