@@ -315,6 +315,9 @@ module srr_tb;
   bit             completion_window_check;
   longint         completion_delay_shortest;
   longint         completion_delay_longest;
+  longint         completion_last_issued;
+  longint         completions_out_of_order;
+  int             backend_spare;
 
   // windows known to the bench
   typedef struct {
@@ -575,6 +578,10 @@ module srr_tb;
     if (delay > completion_delay_longest) begin
       completion_delay_longest = delay;
     end
+    if (subcpl_issued < completion_last_issued) begin
+      completions_out_of_order++;
+    end
+    completion_last_issued = subcpl_issued;
     if (completion_window_check) begin
       assert (delay >= 16 && delay <= 48)
         else fail($sformatf("sub-read completion %08h handed over %0d cycles after its sub-read, outside 16 to 48",
@@ -586,6 +593,7 @@ module srr_tb;
   function automatic void backend_take(logic [127:0] word);
     backend_entry_t entry;
     longint free[$];
+    longint slot;
     entry.context_number = word[5:0];
     entry.index = word[11:6];
     entry.error = $urandom_range(99) < backend_error_percent;
@@ -594,7 +602,7 @@ module srr_tb;
     entry.due = cycle + $urandom_range(backend_max, backend_min) - 1;
     // a paced backend books the completion port for the handshake cycle, so that no completion waits behind another
     if (backend_paced) begin
-      for (longint slot = cycle + backend_min; slot <= cycle + backend_max; slot++) begin
+      for (slot = cycle + backend_min; slot <= cycle + backend_max; slot++) begin
         if (!backend_slots.exists(slot)) begin
           free.push_back(slot);
         end
@@ -603,10 +611,15 @@ module srr_tb;
         fail($sformatf("no free completion cycle within %0d to %0d cycles of sub-read %032h",
                        backend_min, backend_max, word));
       end
+      // a free cycle that leaves the window idles the port for good, and at full rate the pick would then narrow
+      // to the newest cycle alone, so the last few free cycles are taken before they go
       else begin
-        entry.due = free[$urandom_range(free.size() - 1)];
-        backend_slots[entry.due] = 1'b1;
-        entry.due--;
+        slot = free[$urandom_range(free.size() - 1)];
+        if (free.size() <= backend_spare && free[0] == cycle + backend_min) begin
+          slot = free[0];
+        end
+        backend_slots[slot] = 1'b1;
+        entry.due = slot - 1;
       end
     end
     if (entry.error) begin
@@ -1501,6 +1514,9 @@ module srr_tb;
     completion_window_check = 1'b0;
     completion_delay_shortest = 64'd1 << 40;
     completion_delay_longest = 0;
+    completion_last_issued = 0;
+    completions_out_of_order = 0;
+    backend_spare = 8;
     latency_on = 1'b0;
     latency_worst = 0;
   endtask
@@ -1595,8 +1611,8 @@ module srr_tb;
     $display("FIGURE workload_to_ns %0.1f", $realtime);
     feed_left = 0;
     wait_quiet(5000, "workload");
-    $display("sub-read completions %0d to %0d cycles after their sub-reads", completion_delay_shortest,
-             completion_delay_longest);
+    $display("sub-read completions %0d to %0d cycles after their sub-reads, %0d out of order", completion_delay_shortest,
+             completion_delay_longest, completions_out_of_order);
     if (model.count.punts != 0) begin
       fail($sformatf("workload of hits gave %0d punts", model.count.punts));
     end
