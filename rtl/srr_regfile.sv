@@ -55,7 +55,8 @@ module srr_regfile
   localparam logic [3:0] INDEX_FIRST_COUNTER = 4'h8;
   localparam logic [3:0] INDEX_LAST_COUNTER = 4'hd;
 
-  logic              setup;
+  logic              start;
+  logic              transfer_taken;
   logic [3:0]        index;
   logic              word_address;
   logic              local_register;
@@ -90,15 +91,24 @@ module srr_regfile
   logic [EVENTS-1:0] event_raise;
   logic [EVENTS-1:0] event_lower;
 
-  // address decode in the setup phase
-  assign setup = apb_psel & ~apb_penable;
+  // a transfer is taken in its setup phase, or in its access phase when the setup phase fell in the reset
+  assign start = apb_psel & ~(apb_penable & transfer_taken) & ~apb_reset_outputs & ~apb_reset_core;
+
+  always_ff @(posedge apb_pclk) begin
+    if (apb_reset_core)
+      transfer_taken <= 1'b0;
+    else
+      transfer_taken <= apb_psel & (transfer_taken | start) & ~(apb_penable & apb_pready);
+  end
+
+  // address decode
   assign index = apb_paddr[5:2];
   assign word_address = (apb_paddr[11:6] == 6'd0) & (apb_paddr[1:0] == 2'd0);
   assign local_register = word_address & ((index == INDEX_ID) | (index == INDEX_IRQ_STATUS) | (index == INDEX_IRQ_ENABLE));
   assign core_register = word_address & ((index == INDEX_CONTROL) | (index == INDEX_STATUS) | (index == INDEX_BIST_CONTROL)
                                          | (index == INDEX_BIST_STATUS)
                                          | ((index >= INDEX_FIRST_COUNTER) & (index <= INDEX_LAST_COUNTER)));
-  assign local_write = setup & apb_pwrite & local_register;
+  assign local_write = start & apb_pwrite & local_register;
 
   always_comb begin
     local_read_data = 32'd0;
@@ -121,9 +131,9 @@ module srr_regfile
       apb_pslverr <= 1'b0;
       apb_prdata <= 32'd0;
     end else begin
-      apb_pready <= (setup & ~core_register) | core_done;
-      apb_pslverr <= setup & ~core_register & ~local_register;
-      if (setup && !apb_pwrite && local_register)
+      apb_pready <= (start & ~core_register) | core_done;
+      apb_pslverr <= start & ~core_register & ~local_register;
+      if (start && !apb_pwrite && local_register)
         apb_prdata <= local_read_data;
       else if (core_done && !request_write)
         apb_prdata <= read_data;
@@ -133,11 +143,12 @@ module srr_regfile
   end
 
   // request to the clk domain, raised only once the previous acknowledge has fallen
+  // the reset clears the request, and its minimum length lets the clk side drop the acknowledge before the next one
   always_ff @(posedge apb_pclk) begin
     if (apb_reset_core) begin
       core_wait <= 1'b0;
       request <= 1'b0;
-    end else if (setup && core_register) begin
+    end else if (start && core_register) begin
       core_wait <= 1'b1;
       request <= ~acknowledge_apb;
     end else if (core_done) begin
@@ -150,7 +161,7 @@ module srr_regfile
 
   // held without reset, so that an apb reset in mid-handshake cannot change what the clk side samples
   always_ff @(posedge apb_pclk) begin
-    if (setup && core_register && !request) begin
+    if (start && core_register && !request) begin
       request_index <= index;
       request_write <= apb_pwrite;
       request_data <= {apb_pwdata[31], apb_pwdata[MACROS-1:0]};
@@ -205,19 +216,21 @@ module srr_regfile
     .data_out (request_clk)
   );
 
-  assign serve = request_clk & ~acknowledge;
+  assign serve = request_clk & ~acknowledge & ~reset_core;
 
+  // a reset lets the acknowledge fall with the request but never raise it, so that no request is served twice
   always_ff @(posedge clk) begin
     if (reset_core)
-      acknowledge <= 1'b0;
+      acknowledge <= acknowledge & request_clk;
     else
       acknowledge <= request_clk;
   end
 
   assign contexts_shown = contexts_in_use[6] ? 6'd63 : contexts_in_use[5:0];
 
+  // kept while acknowledged, because the apb side may be sampling it
   always_ff @(posedge clk) begin
-    if (reset_core) begin
+    if (reset_core && !acknowledge) begin
       read_data <= 32'd0;
     end else if (serve) begin
       case (request_index)

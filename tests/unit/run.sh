@@ -8,7 +8,7 @@ models=$root/model
 units=${*:-bist regfile tap}
 
 for file in "$models/fakeram_256x128.v" "$models/fakeram7_256x32.v" "$models/fakeregfile_64x64.v" \
-            "$root/rtl/srr_clock_gate.sv" "$root/rtl/srr_sync.sv"; do
+            "$root/rtl/srr_clock_gate.sv" "$root/rtl/srr_sync.sv" "$root/rtl/srr_reset_sync.sv"; do
   if [ ! -f "$file" ]; then
     echo "missing $file"
     exit 1
@@ -74,7 +74,7 @@ bist() {
 # apb accesses at nominal clocks and at random clock ratios
 regfile() {
   simulate regfile "$root/rtl/srr_pkg.sv" "$root/rtl/srr_regfile.sv" "$root/rtl/srr_clock_gate.sv" "$root/tests/unit/ICGx1_ASAP7_75t_R.sv" "$root/rtl/srr_sync.sv" \
-    "$root/tests/unit/srr_regfile_tb.sv" --top-module srr_regfile_tb
+    "$root/rtl/srr_reset_sync.sv" "$root/tests/unit/srr_regfile_tb.sv" --top-module srr_regfile_tb
   run regfile +nominal
   for seed in $(seq 1 20); do
     run regfile +seed="$seed"

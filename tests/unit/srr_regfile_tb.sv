@@ -11,10 +11,10 @@ module srr_regfile_tb;
   logic clk = 1'b0;
   logic apb_presetn = 1'b0;
   logic rst_n = 1'b0;
-  logic apb_reset_outputs = 1'b1;
-  logic apb_reset_core = 1'b1;
-  logic reset_outputs = 1'b1;
-  logic reset_core = 1'b1;
+  logic apb_reset_outputs;
+  logic apb_reset_core;
+  logic reset_outputs;
+  logic reset_core;
 
   logic apb_psel = 1'b0;
   logic apb_penable = 1'b0;
@@ -49,20 +49,27 @@ module srr_regfile_tb;
   logic random_events = 1'b0;
   logic [31:0] model [6];
   logic [5:0] events_delayed [2];
+  logic [MACROS-1:0] start_log [$];
+  logic [31:0] model_peak;
 
   always #(pclk_half) apb_pclk = ~apb_pclk;
   always #(clk_half) clk = ~clk;
 
-  // reset synchronizer stand-ins, outputs first and the rest a cycle later
-  always @(posedge apb_pclk) begin
-    apb_reset_outputs <= ~apb_presetn;
-    apb_reset_core <= apb_reset_outputs;
-  end
+  srr_reset_sync u_reset_apb (
+    .clk (apb_pclk),
+    .reset_n (apb_presetn),
+    .scan_mode (1'b0),
+    .reset_outputs (apb_reset_outputs),
+    .reset_core (apb_reset_core)
+  );
 
-  always @(posedge clk) begin
-    reset_outputs <= ~rst_n;
-    reset_core <= reset_outputs;
-  end
+  srr_reset_sync u_reset_clk (
+    .clk (clk),
+    .reset_n (rst_n),
+    .scan_mode (1'b0),
+    .reset_outputs (reset_outputs),
+    .reset_core (reset_core)
+  );
 
   srr_regfile u_regfile (
     .apb_pclk (apb_pclk),
@@ -116,8 +123,11 @@ module srr_regfile_tb;
       else if (events_delayed[1][i])
         model[i] <= model[i] + 32'd1;
     end
+    if (!reset_core && events_delayed[1][0] && model[0] + 32'd1 > model_peak)
+      model_peak <= model[0] + 32'd1;
     if (apb_start) begin
       starts++;
+      start_log.push_back(apb_mask);
       last_start_mask <= apb_mask;
     end
   end
@@ -217,6 +227,25 @@ module srr_regfile_tb;
   task automatic wait_pclk(input int count);
     repeat (count) @(posedge apb_pclk);
   endtask
+
+  // apb_presetn at its minimum length, released just after an edge
+  task automatic apb_reset_pulse();
+    @(posedge apb_pclk);
+    #1;
+    apb_presetn = 1'b0;
+    wait_pclk(4);
+    #1;
+    apb_presetn = 1'b1;
+  endtask
+
+  function automatic int starts_with(input logic [MACROS-1:0] mask);
+    int found;
+    found = 0;
+    foreach (start_log[i])
+      if (start_log[i] == mask)
+        found++;
+    return found;
+  endfunction
 
   logic [31:0] value;
   logic error;
@@ -368,7 +397,8 @@ module srr_regfile_tb;
         end
       join_any
       wait (apb_presetn == 1'b0);
-      wait_pclk(4 + int'($urandom_range(3)));
+      // three edges through the synchronizer, then one to clear pready
+      wait_pclk(5 + int'($urandom_range(3)));
       check("pready during apb reset", 32'(apb_pready), 32'h0);
       apb_presetn = 1'b1;
       disable fork;
@@ -386,14 +416,85 @@ module srr_regfile_tb;
       expect_read(12'h008, {23'd0, 6'd37, 1'b1, 1'b0, 1'b1});
     end
 
+    // an access whose setup phase falls in the release of apb_presetn is answered once the reset ends
+    for (int delay = 0; delay < 5; delay++) begin
+      apb_reset_pulse();
+      wait_pclk(delay);
+      expect_read(12'h010, 32'h0);
+      apb_reset_pulse();
+      wait_pclk(delay);
+      write_register(12'h010, 32'(delay % 7 + 1), 1'b0);
+      expect_read(12'h010, 32'(delay % 7 + 1));
+    end
+
+    // a clk-domain read cut by apb_presetn, then clk-domain accesses in each cycle of the release
+    for (int offset = 0; offset < 8; offset++) begin
+      for (int delay = 0; delay < 5; delay++) begin
+        logic [MACROS-1:0] mask;
+        fork
+          apb_access(1'b0, 12'h008, 32'd0, value, error, cycles);
+          begin
+            wait_pclk(1 + offset);
+            #(int'($urandom_range(2 * pclk_half - 2)) + 1);
+            apb_presetn = 1'b0;
+          end
+        join
+        wait_pclk(4);
+        #1;
+        apb_presetn = 1'b1;
+        wait_pclk(delay);
+        expect_read(12'h008, {23'd0, 6'd37, 1'b1, 1'b0, 1'b1});
+        mask = 10'($urandom);
+        starts_before = starts;
+        write_register(12'h014, {1'b1, 21'd0, mask}, 1'b0);
+        wait_pclk(4);
+        repeat (4) @(posedge clk);
+        check($sformatf("starts after a read cut at %0d, first access %0d cycles after", offset, delay),
+              32'(starts - starts_before), 32'h1);
+        check("mask after a cut read", 32'(last_start_mask), 32'(mask));
+      end
+    end
+
+    // a start cut by rst_n alone is done at most once, and the next start exactly once
+    for (int round = 0; round < 40; round++) begin
+      logic [MACROS-1:0] first;
+      logic [MACROS-1:0] second;
+      first = 10'($urandom);
+      second = ~first;
+      start_log.delete();
+      fork
+        write_register(12'h014, {1'b1, 21'd0, first}, 1'b0);
+        begin
+          #(int'($urandom_range(16 * pclk_half)));
+          @(posedge clk);
+          rst_n = 1'b0;
+          repeat (8 + int'($urandom_range(20))) @(posedge clk);
+          rst_n = 1'b1;
+        end
+      join
+      write_register(12'h014, {1'b1, 21'd0, second}, 1'b0);
+      wait_pclk(4);
+      repeat (8) @(posedge clk);
+      if (starts_with(first) > 1 || starts_with(second) != 1) begin
+        $display("error: round %0d, start cut by rst_n ran %0d times, the next start %0d times", round,
+                 starts_with(first), starts_with(second));
+        errors++;
+      end
+    end
+
     // core reset during accesses, the access waits and returns reset values
+    // a read answered before the reset took effect keeps its value, which the counter held within the access
     random_events = 1'b1;
     for (int round = 0; round < 20; round++) begin
       fork
         begin
+          logic [31:0] low;
+          low = model[0];
+          model_peak = low;
           read_register(12'h020, 1'b0, value);
-          if (value > model[0] && model[0] != 0) begin
-            $display("error: counter read %0d after core reset, model %0d", value, model[0]);
+          if (value > model[0] && (value < low || value > model_peak)) begin
+            $display("error: counter read %0d after core reset, model %0d, %0d to %0d before it", value, model[0], low,
+                     model_peak);
             errors++;
           end
         end
