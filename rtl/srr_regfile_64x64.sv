@@ -36,21 +36,41 @@ module srr_regfile_64x64 (
   logic             expect_odd;
   logic [WIDTH-1:0] expected;
   logic             mismatch;
+  logic             applied_active;
+  logic             applied_enable;
+  logic             applied_read;
+  logic             applied_write;
+  logic [7:0]       applied_address;
+  logic             applied_checkerboard;
+  logic             applied_polarity;
+
+  // bist side registered beside the macro
+  // The engine's broadcast crosses the die, so each wrapper registers it and applies it one cycle later.
+  // The whole run moves by that cycle, and the collar compares in step with it.
+  always_ff @(posedge clk) begin
+    applied_active <= bist_active;
+    applied_enable <= bist_enable;
+    applied_read <= bist_read;
+    applied_write <= bist_write;
+    applied_address <= bist_address;
+    applied_checkerboard <= bist_checkerboard;
+    applied_polarity <= bist_polarity;
+  end
 
   // the engine sweeps 256 addresses, and only the lowest 64 exist here
-  assign bist_in_range = bist_address[7:6] == 2'b00;
+  assign bist_in_range = applied_address[7:6] == 2'b00;
 
   // test word, inverted on odd rows for the checkerboard
-  assign pattern_even = bist_polarity ^ (bist_checkerboard & bist_address[0]);
-  assign pattern_odd = pattern_even ^ bist_checkerboard;
+  assign pattern_even = applied_polarity ^ (applied_checkerboard & applied_address[0]);
+  assign pattern_odd = pattern_even ^ applied_checkerboard;
   assign pattern = {(WIDTH / 2){pattern_odd, pattern_even}};
 
   // input multiplexer
-  assign macro_write_enable = bist_active ? (bist_enable & bist_in_range & bist_write) : write_enable;
-  assign macro_write_address = bist_active ? bist_address[5:0] : write_address;
-  assign macro_write_data = bist_active ? pattern : write_data;
-  assign macro_read_enable = bist_active ? (bist_enable & bist_in_range & bist_read) : read_enable;
-  assign macro_read_address = bist_active ? bist_address[5:0] : read_address;
+  assign macro_write_enable = applied_active ? (applied_enable & bist_in_range & applied_write) : write_enable;
+  assign macro_write_address = applied_active ? applied_address[5:0] : write_address;
+  assign macro_write_data = applied_active ? pattern : write_data;
+  assign macro_read_enable = applied_active ? (applied_enable & bist_in_range & applied_read) : read_enable;
+  assign macro_read_address = applied_active ? applied_address[5:0] : read_address;
 
   fakeregfile_64x64 u_macro (
     .wclk      (clk),
@@ -68,7 +88,7 @@ module srr_regfile_64x64 (
 
   // collar
   always_ff @(posedge clk) begin
-    compare <= bist_active & bist_enable & bist_in_range & bist_read;
+    compare <= applied_active & applied_enable & bist_in_range & applied_read;
     expect_even <= pattern_even;
     expect_odd <= pattern_odd;
   end

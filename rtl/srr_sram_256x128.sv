@@ -33,17 +33,37 @@ module srr_sram_256x128 (
   logic             expect_odd;
   logic [WIDTH-1:0] expected;
   logic             mismatch;
+  logic             applied_active;
+  logic             applied_enable;
+  logic             applied_read;
+  logic             applied_write;
+  logic [7:0]       applied_address;
+  logic             applied_checkerboard;
+  logic             applied_polarity;
+
+  // bist side registered beside the macro
+  // The engine's broadcast crosses the die, so each wrapper registers it and applies it one cycle later.
+  // The whole run moves by that cycle, and the collar compares in step with it.
+  always_ff @(posedge clk) begin
+    applied_active <= bist_active;
+    applied_enable <= bist_enable;
+    applied_read <= bist_read;
+    applied_write <= bist_write;
+    applied_address <= bist_address;
+    applied_checkerboard <= bist_checkerboard;
+    applied_polarity <= bist_polarity;
+  end
 
   // test word, inverted on odd rows for the checkerboard
-  assign pattern_even = bist_polarity ^ (bist_checkerboard & bist_address[0]);
-  assign pattern_odd = pattern_even ^ bist_checkerboard;
+  assign pattern_even = applied_polarity ^ (applied_checkerboard & applied_address[0]);
+  assign pattern_odd = pattern_even ^ applied_checkerboard;
   assign pattern = {(WIDTH / 2){pattern_odd, pattern_even}};
 
   // input multiplexer
-  assign macro_ce = bist_active ? (bist_enable & (bist_read | bist_write)) : ce;
-  assign macro_we = bist_active ? bist_write : we;
-  assign macro_address = bist_active ? bist_address : addr;
-  assign macro_wdata = bist_active ? pattern : wdata;
+  assign macro_ce = applied_active ? (applied_enable & (applied_read | applied_write)) : ce;
+  assign macro_we = applied_active ? applied_write : we;
+  assign macro_address = applied_active ? applied_address : addr;
+  assign macro_wdata = applied_active ? pattern : wdata;
 
   fakeram_256x128 u_macro (
     .clk     (clk),
@@ -58,7 +78,7 @@ module srr_sram_256x128 (
 
   // collar
   always_ff @(posedge clk) begin
-    compare <= bist_active & bist_enable & bist_read;
+    compare <= applied_active & applied_enable & applied_read;
     expect_even <= pattern_even;
     expect_odd <= pattern_odd;
   end
