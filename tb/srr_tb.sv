@@ -10,12 +10,13 @@
 //   bist_apb  register checks, BIST from APB, a start during a fill and with punts pending (R5, case 1),
 //             a start in the cycle after a command handshake (case 5), fill_during_bist_start,
 //             bist_start_with_punt_queue_full, a command with the last fill beat as a start arrives
-//   bist_tap  IDCODE, BYPASS, BIST from the TAP, starts from both sides at once and during a run (R8),
-//             the jtag_trst_n release with jtag_tms driven from the first edge (case 4)
+//   bist_tap  IDCODE, BYPASS, BIST from the TAP, paused IR and DR scans, starts from both sides at once and during
+//             a run (R8), the jtag_trst_n release with jtag_tms driven from the first edge (case 4)
 //   resets    each reset alone in mid-traffic and together at minimum length from a random state, an access in
 //             the first cycle after each, resets in each cycle of a crossing, backend reset with rst_n (R6, R7)
 //   cases     punt_storm_during_reissue, fill_beat_during_punt_stall, command_after_last_fill_beat,
-//             a firmware that takes every punt at once against a stream of misses and reissues
+//             a firmware that takes every punt at once against a stream of misses and reissues,
+//             contexts_exhausted
 
 module srr_tb;
 
@@ -308,6 +309,7 @@ module srr_tb;
   int             backend_error_percent;
   bit             backend_held[CONTEXTS];
   bit             backend_hold_next;
+  bit             backend_hold_all;
   int             backend_hold_context;
   bit             backend_paced;
   bit             backend_slots[longint];
@@ -368,6 +370,8 @@ module srr_tb;
   logic         last_cpl_ready;
   logic [31:0]  last_cpl_data;
   logic         last_cmd_ready;
+
+  bit     context_limit_check;
 
   // the outputs of the clk domain after its reset has acted
   function automatic void check_clk_outputs();
@@ -444,6 +448,11 @@ module srr_tb;
                             cycle - core_release_cycle));
     end
     check_clk_outputs();
+    if (context_limit_check) begin
+      assert (model.outstanding() <= CONTEXTS)
+        else fail($sformatf("%0d commands accepted without a read completion, more than the %0d contexts",
+                            model.outstanding(), CONTEXTS));
+    end
 
     if (core_started || core_in_reset) begin
       // lazy clear after a start known to be accepted, since cmd_ready and fill_ready stay low until the tags are clear
@@ -844,7 +853,8 @@ module srr_tb;
         strays_sent++;
       end
       else begin
-        due = backend.find_index(item) with (item.due <= cycle && !backend_held[item.context_number]);
+        due = backend.find_index(item) with (item.due <= cycle && !backend_held[item.context_number] &&
+                                             !backend_hold_all);
         if (due.size() > 0) begin
           pick = due[$urandom_range(due.size() - 1)];
           entry = backend[pick];
@@ -1143,19 +1153,23 @@ module srr_tb;
   bit          tap_request_ir;
   logic [31:0] tap_request_data;
   int          tap_request_length;
+  int          tap_request_pause_at;
+  int          tap_request_pause_cycles;
   logic [31:0] tap_response;
 
   initial begin
     tap_request = 1'b0;
     forever begin
       wait (tap_request);
-      tap_serve(tap_request_ir, tap_request_data, tap_request_length, tap_response);
+      tap_serve(tap_request_ir, tap_request_data, tap_request_length, tap_request_pause_at, tap_request_pause_cycles,
+                tap_response);
       tap_request = 1'b0;
     end
   end
 
-  task automatic tap_serve(input bit instruction, input logic [31:0] data, input int length,
-                           output logic [31:0] captured);
+  // a scan with pause_at above zero leaves Shift after that many bits, holds Pause and resumes through Exit2
+  task automatic tap_serve(input bit instruction, input logic [31:0] data, input int length, input int pause_at,
+                           input int pause_cycles, output logic [31:0] captured);
     bit tdo;
     captured = '0;
     if (tap_state != RTI) begin
@@ -1168,23 +1182,41 @@ module srr_tb;
     tap_step(1'b0, 1'b0, tdo);
     tap_step(1'b0, 1'b0, tdo);
     for (int position = 0; position < length; position++) begin
-      tap_step(position == length - 1, data[position], tdo);
+      tap_step(position == length - 1 || position == pause_at - 1, data[position], tdo);
       captured[position] = tdo;
+      if (position == pause_at - 1 && position < length - 1) begin
+        tap_step(1'b0, 1'b0, tdo);
+        for (int step = 0; step < pause_cycles; step++) begin
+          tap_step(1'b0, 1'b0, tdo);
+        end
+        tap_step(1'b1, 1'b0, tdo);
+        tap_step(1'b0, 1'b0, tdo);
+        if (tap_state != (instruction ? SHIFT_IR : SHIFT_DR)) begin
+          fail("bench tap state not back in a shift state after a pause");
+        end
+      end
     end
     tap_step(1'b1, 1'b0, tdo);
     tap_update_cycle = cycle;
     tap_step(1'b0, 1'b0, tdo);
   endtask
 
-  task automatic tap_scan(input bit instruction, input logic [31:0] data, input int length,
-                          output logic [31:0] captured);
+  task automatic tap_scan_paused(input bit instruction, input logic [31:0] data, input int length, input int pause_at,
+                                 input int pause_cycles, output logic [31:0] captured);
     wait (!tap_request);
     tap_request_ir = instruction;
     tap_request_data = data;
     tap_request_length = length;
+    tap_request_pause_at = pause_at;
+    tap_request_pause_cycles = pause_cycles;
     tap_request = 1'b1;
     wait (!tap_request);
     captured = tap_response;
+  endtask
+
+  task automatic tap_scan(input bit instruction, input logic [31:0] data, input int length,
+                          output logic [31:0] captured);
+    tap_scan_paused(instruction, data, length, 0, 0, captured);
   endtask
 
   task automatic tap_shift_ir(input logic [3:0] code);
@@ -1237,6 +1269,53 @@ module srr_tb;
     tap_shift_dr(pattern, 32, captured);
     if (captured[0] !== 1'b0 || captured[31:1] != pattern[30:0]) begin
       fail($sformatf("instruction %04b: bypass returned %08h for %08h", code, captured, pattern));
+    end
+  endtask
+
+  // an instruction loaded through a paused IR scan, then a 32-bit DR scan shows which register it selected
+  task automatic tap_check_paused_ir(input logic [3:0] code, input int pause_at, input int pause_cycles);
+    logic [31:0] captured;
+    logic [31:0] pattern;
+    tap_scan_paused(1'b1, 32'(code), 4, pause_at, pause_cycles, captured);
+    if (captured[3:0] !== 4'b0101) begin
+      fail($sformatf("paused IR scan of %04b captured %04b, expected 0101", code, captured[3:0]));
+    end
+    tap_instruction = code;
+
+    // bits 31:8 of the pattern are zero, so the BIST register takes no start
+    pattern = 32'($urandom_range(255, 1));
+    tap_shift_dr(pattern, 32, captured);
+    case (code)
+      IR_IDCODE: begin
+        if (captured != IDCODE_VALUE) begin
+          fail($sformatf("IDCODE through a paused IR scan reads %08h, expected %08h", captured, IDCODE_VALUE));
+        end
+      end
+      IR_BIST: begin
+        if (captured != {pattern[7:0], 24'd0}) begin
+          fail($sformatf("BIST through a paused IR scan: 32-bit DR scan of %08h gave %08h, expected %08h", pattern,
+                         captured, {pattern[7:0], 24'd0}));
+        end
+      end
+      default: begin
+        if (captured != {pattern[30:0], 1'b0}) begin
+          fail($sformatf("instruction %04b through a paused IR scan: DR scan of %08h gave %08h, expected bypass",
+                         code, pattern, captured));
+        end
+      end
+    endcase
+  endtask
+
+  task automatic tap_check_paused_dr(input int pause_at, input int pause_cycles);
+    logic [31:0] captured;
+    logic [31:0] pattern;
+    pattern = $urandom;
+    tap_scan_paused(1'b0, pattern, 32, pause_at, pause_cycles, captured);
+    if (tap_instruction == IR_IDCODE && captured != IDCODE_VALUE) begin
+      fail($sformatf("IDCODE through a paused DR scan reads %08h, expected %08h", captured, IDCODE_VALUE));
+    end
+    if (tap_instruction == IR_BYPASS && captured != {pattern[30:0], 1'b0}) begin
+      fail($sformatf("bypass through a paused DR scan gave %08h for %08h", captured, pattern));
     end
   endtask
 
@@ -1510,6 +1589,8 @@ module srr_tb;
     backend_max = 48;
     backend_error_percent = 0;
     backend_hold_next = 1'b0;
+    backend_hold_all = 1'b0;
+    context_limit_check = 1'b0;
     backend_paced = 1'b0;
     completion_window_check = 1'b0;
     completion_delay_shortest = 64'd1 << 40;
@@ -2056,6 +2137,19 @@ module srr_tb;
     tap_read_bist(state);
     check_bist_result(state, '0, "TAP after reset");
 
+    // paused scans: Pause-IR and Pause-DR held, each instruction loaded over another
+    tap_shift_ir(IR_BYPASS);
+    tap_check_paused_ir(IR_IDCODE, 2, 3);
+    tap_check_paused_dr(13, 4);
+    tap_check_paused_dr(31, 1);
+    tap_check_paused_ir(IR_BIST, 1, 1);
+    tap_check_paused_ir(IR_BYPASS, 3, 6);
+    tap_check_paused_dr(1, 2);
+    tap_check_paused_ir(IR_IDCODE, 3, 2);
+    tap_check_paused_ir(IR_BIST, 2, 5);
+    tap_read_bist(state);
+    check_bist_result(state, '0, "TAP after paused scans");
+
     // the figure, from an idle block
     fill_windows(8, STYLE_RANDOM, 0);
     forget_overwritten();
@@ -2493,6 +2587,66 @@ module srr_tb;
     wait_quiet(60000, "traffic at the end");
   endtask
 
+  // contexts_exhausted: the backend withholds every completion while one-run hits stream in, until all 64 contexts
+  // are taken, then lets them go for a while and withholds them again, so that every context is reused many times
+  task automatic contexts_exhausted(input int rounds);
+    logic [31:0] status;
+    longint start;
+    int settled;
+    windows.delete();
+    fill_windows(8, STYLE_ONE_RUN, 0);
+    forget_overwritten();
+    sub_policy = policy(READY_ALWAYS);
+    punt_policy = policy(READY_ALWAYS);
+    cpl_policy = policy(READY_ALWAYS);
+    backend_min = 1;
+    backend_max = 40;
+    context_limit_check = 1'b1;
+    feed_mode = 1;
+    feed_left = 64'd1 << 40;
+    for (int round = 0; round < rounds; round++) begin
+      // full once the last released completions have retired, with no completion offered or leaving
+      backend_hold_all = 1'b1;
+      start = cycle;
+      settled = 0;
+      while (model.outstanding() < CONTEXTS || settled < 8) begin
+        @(clk_sampled);
+        settled = subcpl_valid || cpl_valid ? 0 : settled + 1;
+        if (cycle - start > 600) begin
+          fail($sformatf("contexts_exhausted: only %0d commands taken with every completion withheld",
+                         model.outstanding()));
+        end
+      end
+
+      // cmd_ready stays low while all 64 are in use
+      for (int step = 0; step < 60 + round % 3 * 60; step++) begin
+        @(clk_sampled);
+        assert (!cmd_ready)
+          else fail($sformatf("cmd_ready high %0d cycles after all %0d contexts were taken", step, CONTEXTS));
+      end
+      if (round % 4 == 0) begin
+        apb_read(ADDRESS_STATUS, status);
+        if (status[8:3] != 6'd63) begin
+          fail($sformatf("STATUS %08h with all contexts in use, expected 63 in bits 8:3", status));
+        end
+      end
+      backend_hold_all = 1'b0;
+      wait_cycles($urandom_range(90, 10));
+    end
+    feed_left = 0;
+    backend_hold_all = 1'b0;
+    wait_quiet(20000, "contexts_exhausted");
+
+    // then one command at a time, so that the retire stops at every context, each used before, with none in use
+    for (int number = 0; number < CONTEXTS + 8; number++) begin
+      command_queue.push_back(random_command_for(windows[$urandom_range(windows.size() - 1)].key));
+      wait_quiet(2000, "contexts_exhausted, one command at a time");
+    end
+    context_limit_check = 1'b0;
+    backend_min = 16;
+    backend_max = 48;
+  endtask
+
   // protocol model cases
   task automatic run_cases();
     window_t window;
@@ -2560,6 +2714,7 @@ module srr_tb;
     feed_mode = 3;
     feed_left = 300;
     wait_quiet(100000, "punts taken at once");
+    contexts_exhausted(12);
     check_counters_exact("cases");
     check_idle_status("cases");
   endtask
