@@ -1,0 +1,85 @@
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - SLOTS
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - 01a
+     - 34d49f4
+     - 16
+     - global placement
+     - -117.6
+     - -3,169
+     - -4.3
+     - 0
+     - not run
+     - 20,036
+     - r01_slots.rst
+   * - 01b
+     - 34d49f4
+     - 11
+     - global placement
+     - -224.7
+     - -1,306.9
+     - +5.8
+     - 0
+     - not run
+     - 18,872
+     - r01_slots.rst
+   * - 02a
+     - c7fdfd1
+     - 11
+     - global placement
+     - -80.8
+     - -732.9
+     - +3.7
+     - 0
+     - not run
+     - 18,892
+     - r02_macro_paths.rst
+   * - 02b
+     - c243224
+     - 11
+     - global placement
+     - -93.9
+     - -184.5
+     - +5.8
+     - 0
+     - not run
+     - 18,880
+     - r02_macro_paths.rst
+   * - 02c
+     - 043b843
+     - 11
+     - global placement
+     - -134.6
+     - -2,538.8
+     - +3.7
+     - 0
+     - not run
+     - 18,877
+     - r02_macro_paths.rst
+   * - 03
+     - 7be592f
+     - 11
+     - scan stitching after global placement
+     - +15.8
+     - 0
+     - +5.0
+     - 0
+     - not run
+     - 18,945
+     - r03_placed.rst
+
+Setup slack is at SS and hold at FF, both with ideal clocks, 5% derates, 10% on the macros and the specification's uncertainties. Area is cell and macro area. Run 01b was made from the RTL of commit 34d49f4 with ``SLOTS`` set to 11 in a copy of the package. The routed stages, DRC and the sign-off corners have not been run yet.
