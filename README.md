@@ -24,11 +24,18 @@ The RTL, the testbench, the protocol models, the constraints for the four modes 
 | SLVT share of cells | at most 28% | 8.1% after synthesis | run 01 |
 | scan chains | 16, lengths within 2% | 16 chains of 510 to 513 flops (0.6%), 3 lockup latches | run 03 |
 | RTL line and branch coverage | at least 90% | passes | `signoff --only coverage` on 7be592f |
-| mutants caught | 26 of 30, 14 of 20 control | 25 of 30, control passes | `signoff --only mutants` on 7be592f |
+| mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 control | `signoff --only mutants` on 6c1ae7a |
 | static IR drop | 3% per rail at 1.25 times the load | not run | |
 | every mode at SS and FF, routed | closed | not run | |
 
 Figures of macro paths rest on the typical-only SRAM views and are estimates. The records are in `runs/`.
+
+## Known gaps
+
+- Three drawn mutants survive the bench. Context 41's allocation bit left set at retire changes no output, because a retired context's count is zero and its next allocation sets the bit again. An inverted clock on one counter's clock gate shifts the count by half a cycle, which an APB snapshot cannot see. A checkerboard background stuck on for the context memory passes on a fault-free model. A fourth, a BIST enable stuck at 1 on bitmap 3, survives among the control mutants.
+- The sign-off limits hold static IR drop to 3% at the workload's own power, while the requirement sets 3% at 1.25 times the worse load. The project's own IR check at 1.25 times is not written yet.
+- No gate-level, scan shift or four-state simulation has run yet, and the chains have been traced only structurally.
+- The macro Liberty views are typical-only and are read for both corners, so FF hold at the macro pins is an estimate.
 
 ## Layout of the repository
 
@@ -51,7 +58,7 @@ The tools needed are the `signoff` command (the project's sign-off), OpenROAD-fl
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench`, the flow through placement and stitching, `signoff run --early` on the stitched database, and the floorplan and scan checker |
+| `make ci` | the test command: `signoff run --only lock,design,bench,mutants`, the flow through placement and stitching, `signoff run --early` on the stitched database, and the floorplan and scan checker |
 | `make synth`, `make place`, `make stitch` | the flow stages, each redone only when its inputs' content changes |
 | `make model` | both Murphi models (outside CI) |
 | `tests/unit/run.sh`, `tests/unit/run_core.sh`, `tests/unit/run_splitter.sh` | unit testbenches |
