@@ -31,7 +31,16 @@ Run 03: placed and stitched design
      - 50.9%
      - 51.0%
 
-The worst path after the change ends at the BIST status register (``u_bist.status_mask[4]``, +15.8 ps), away from the macro row. The scan stage kept the reset synchronizers and the TAP off the swap, and stitching built 16 chains of 510 to 513 flops (0.6% apart) with three DLLx1 lockup latches where chains pass from ``apb_pclk`` to ``clk`` flops. The chain order with each element's inversion is written to ``build/pd/skien_srr_chains.txt``.
+The worst path after the change ends at the BIST status register (``u_bist.status_mask[4]``, +15.8 ps), away from the macro row. It starts at the ``scan_mode`` port and runs through the reset bypass multiplexer into the synchronous resets:
+
+::
+
+   scan_mode (in)                                  539.8   input delay 530 ps, 45% of the period
+   _59025_/Y (AO21x2_ASAP7_75t_R)                  683.1   reset bypass
+   place6180/Y (BUFx2_ASAP7_75t_L)                1004.2   fanout 30
+   u_bist.status_mask[4]$_SDFFE_PP0P_/D           1101.0   slack +15.8
+
+The flow's SDC leaves ``scan_mode`` and ``scan_en`` free so that shift paths get hold repair, so this path is timed during placement. Each sign-off mode holds ``scan_mode`` constant by case analysis, where the path does not exist. The scan stage kept the reset synchronizers and the TAP off the swap, and stitching built 16 chains of 510 to 513 flops (0.6% apart) with three DLLx1 lockup latches where chains pass from ``apb_pclk`` to ``clk`` flops. The chain order with each element's inversion is written to ``build/pd/skien_srr_chains.txt``.
 
 Global routing after placement peaked at 37.7% use on M2 with no overflow. The clock tree, detailed routing and the sign-off corners have not been run on this design yet, so the hold figure counts no tree and no hold repair, and the macro timing rests on the typical-only SRAM views (an estimate).
 
