@@ -155,7 +155,7 @@ Memories
      - ``u_context``
      - host tag, status and sub-read count (25 of 64 bits)
 
-The sizes are those of the macros' LEF views in the kit. Each wrapper places the BIST input multiplexer in front of its macro. The collar's read-data compare hangs on the same read path as the capture register and the tag compare and adds no gate in series with them.
+The sizes are those of the macros' LEF views in the kit. Each wrapper places the BIST input multiplexer in front of its macro. The collar's read-data compare hangs on the same read path as the capture register and the tag compare and adds no gate in series with them. The BIST engine's broadcast (operation, address, background and polarity) is registered inside each wrapper and applied one cycle later, because it would otherwise cross the die in the cycle that drives the macro's pins. The collar compares in step with the registered copy, so the whole run moves by one cycle.
 
 The kit's simulation models OR the write data into the word, and the register file's model has ports that differ from its LEF. The project's models in ``model/`` follow the LEF ports, replace the word on a write, and drive unknown data after a cycle without a read, as the kit's models do.
 
