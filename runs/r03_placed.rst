@@ -1,7 +1,7 @@
 Run 03: placed and stitched design
 ==================================
 
-``make stitch`` on commit 7be592f (8 threads), from synthesis through floorplan, grid, scan swap, global placement and scan stitching. This is the first run whose placed timing at SS meets the period. Stage times: synthesis 230 s, floorplan, pins, grid and scan swap about 5 minutes together, placement 14 minutes, stitching 90 s.
+``make stitch`` on commit 7be592f (8 threads), from synthesis through floorplan, grid, scan swap, global placement and scan stitching. This is the first run whose placed timing at SS meets the period. The same stages, run by ``bash .ci/run`` in a fresh clone of commit ea717a3, gave the same figures to the picosecond (8 threads), and the CI steps passed 4 of 4 in 27 minutes. Stage times: synthesis 230 s, floorplan, pins, grid and scan swap about 5 minutes together, placement 14 minutes, stitching 90 s.
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +40,7 @@ The worst path after the change ends at the BIST status register (``u_bist.statu
    place6180/Y (BUFx2_ASAP7_75t_L)                1004.2   fanout 30
    u_bist.status_mask[4]$_SDFFE_PP0P_/D           1101.0   slack +15.8
 
-The flow's SDC leaves ``scan_mode`` and ``scan_en`` free so that shift paths get hold repair, so this path is timed during placement. Each sign-off mode holds ``scan_mode`` constant by case analysis, where the path does not exist. The scan stage kept the reset synchronizers and the TAP off the swap, and stitching built 16 chains of 510 to 513 flops (0.6% apart) with three DLLx1 lockup latches where chains pass from ``apb_pclk`` to ``clk`` flops. The chain order with each element's inversion is written to ``build/pd/skien_srr_chains.txt``.
+The flow's SDC leaves ``scan_mode`` and ``scan_en`` free so that shift paths get hold repair, so this path is timed during placement. Each sign-off mode holds ``scan_mode`` constant by case analysis, where the path does not exist. The scan stage kept the reset synchronizers and the TAP off the swap, and stitching built 16 chains of 512 to 513 flops (8,203 in all, 0.19% apart) with five DLLx1 lockup latches where chains pass from ``apb_pclk`` to ``clk`` flops. The chain order with each element's inversion is written to ``build/pd/skien_srr_chains.txt``.
 
 Global routing after placement peaked at 37.7% use on M2 with no overflow. The clock tree, detailed routing and the sign-off corners have not been run on this design yet, so the hold figure counts no tree and no hold repair, and the macro timing rests on the typical-only SRAM views (an estimate).
 

@@ -22,7 +22,7 @@ The RTL, the testbench, the protocol models, the constraints for the four modes 
 | placed cells | about 50,000 | 49,175 (53,131 instances less 3,956 taps) | run 03 |
 | utilization of the core less the keep-out | 54% | 51.0% after placement, before tree and repair | run 03 |
 | SLVT share of cells | at most 28% | 8.1% after synthesis | run 01 |
-| scan chains | 16, lengths within 2% | 16 chains of 510 to 513 flops (0.6%), 3 lockup latches | run 03 |
+| scan chains | 16, lengths within 2% | 16 chains of 512 to 513 flops (0.19%), 5 lockup latches | run 03 |
 | RTL line and branch coverage | at least 90% | passes | `signoff --only coverage` on 7be592f |
 | mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 control | `signoff --only mutants` on 6c1ae7a |
 | static IR drop | 3% per rail at 1.25 times the load | not run | |
