@@ -1,7 +1,7 @@
 Run 03: placed and stitched design
 ==================================
 
-``make stitch`` on commit 7be592f (8 threads), from synthesis through floorplan, grid, scan swap, global placement and scan stitching. This is the first run whose placed timing at SS meets the period. The same stages, run by ``bash .ci/run`` in a fresh clone of commit ea717a3, gave the same figures to the picosecond (8 threads), and the CI steps passed 4 of 4 in 27 minutes. Stage times: synthesis 230 s, floorplan, pins, grid and scan swap about 5 minutes together, placement 14 minutes, stitching 90 s.
+``make stitch`` on commit 7be592f (8 threads), from synthesis through floorplan, grid, scan swap, global placement and scan stitching. This is the first run whose placed timing at SS meets the period. The same stages, run by ``bash .ci/run`` in a fresh clone of commit 7be592f, gave the same figures to the picosecond (8 threads), and the CI steps passed 4 of 4 in 27 minutes. Stage times: synthesis 230 s, floorplan, pins, grid and scan swap about 5 minutes together, placement 14 minutes, stitching 90 s.
 
 .. list-table::
    :header-rows: 1
