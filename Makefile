@@ -7,6 +7,7 @@ FLOW_SDC ?= $(firstword $(shell jq -r '.flow.sdc[]' $(DESIGN_JSON) 2>/dev/null) 
 RTL_FILES = $(shell jq -r '.files[]' $(DESIGN_JSON))
 OPENROAD = openroad -exit -no_splash -threads $(THREADS)
 PYTHON_EXE ?= python3
+FLOW_SETUP := flow/setup.tcl flow/libraries.tcl
 
 # The platform overwrites DONT_USE_CELLS from its own config, so the list is given on make's command line.
 # DFFHQx4 has no scan twin, and leaving it out maps every flop to DFFHQN, which scan.tcl swaps for SDFH.
@@ -49,16 +50,16 @@ synth:
 	@cat $(PD)/reports/synth_vt.txt
 
 floorplan: synth
-	$(call stage_run,$(PD)/2_floorplan.odb,flow/setup.tcl flow/floorplan.tcl $(PD)/1_synth.v $(FLOW_SDC),\
+	$(call stage_run,$(PD)/2_floorplan.odb,$(FLOW_SETUP) flow/floorplan.tcl $(PD)/1_synth.v $(FLOW_SDC),\
 	  $(OPENROAD) -log $(PD)/logs/2_floorplan.log flow/floorplan.tcl)
 	@$(MAKE) --no-print-directory pins pdn scan
 
 pins:
-	$(call stage_run,$(PD)/2_pins.odb,flow/setup.tcl flow/pins.tcl $(PD)/2_floorplan.odb,\
+	$(call stage_run,$(PD)/2_pins.odb,$(FLOW_SETUP) flow/pins.tcl $(PD)/2_floorplan.odb,\
 	  $(OPENROAD) -log $(PD)/logs/2_pins.log flow/pins.tcl)
 
 pdn: pins
-	$(call stage_run,$(PD)/2_pdn.odb,flow/setup.tcl flow/pdn.tcl $(PD)/2_pins.odb,\
+	$(call stage_run,$(PD)/2_pdn.odb,$(FLOW_SETUP) flow/pdn.tcl $(PD)/2_pins.odb,\
 	  $(OPENROAD) -log $(PD)/logs/2_pdn.log flow/pdn.tcl)
 
 # the feed points are committed, since sign-off reads them from signoff/
@@ -67,39 +68,47 @@ bumps: pdn
 	  BUMPS_OUT=signoff/skien_srr.bumps.toml $(OPENROAD) -log $(PD)/logs/bumps.log flow/bumps.tcl)
 
 scan: pdn
-	$(call stage_run,$(PD)/2_scan.odb,flow/setup.tcl flow/scan.tcl $(PD)/2_pdn.odb $(FLOW_SDC),\
+	$(call stage_run,$(PD)/2_scan.odb,$(FLOW_SETUP) flow/scan.tcl $(PD)/2_pdn.odb $(FLOW_SDC),\
 	  $(OPENROAD) -log $(PD)/logs/2_scan.log flow/scan.tcl)
 
 place: floorplan
-	$(call stage_run,$(PD)/3_place.odb,flow/setup.tcl flow/place.tcl $(PD)/2_scan.odb $(FLOW_SDC),\
+	$(call stage_run,$(PD)/3_place.odb,$(FLOW_SETUP) flow/place.tcl $(PD)/2_scan.odb $(FLOW_SDC),\
 	  $(OPENROAD) -log $(PD)/logs/3_place.log flow/place.tcl)
 
 stitch: place
-	$(call stage_run,$(PD)/3_stitch.odb,flow/setup.tcl flow/stitch.tcl $(PD)/3_place.odb $(FLOW_SDC),\
+	$(call stage_run,$(PD)/3_stitch.odb,$(FLOW_SETUP) flow/stitch.tcl $(PD)/3_place.odb $(FLOW_SDC),\
 	  $(OPENROAD) -log $(PD)/logs/3_stitch.log flow/stitch.tcl)
 
 tree: stitch
-	$(call stage_run,$(PD)/4_1_tree.odb,flow/setup.tcl flow/cts_tree.tcl $(PD)/3_stitch.odb $(FLOW_SDC),\
+	$(call stage_run,$(PD)/4_1_tree.odb,$(FLOW_SETUP) flow/cts_tree.tcl $(PD)/3_stitch.odb $(FLOW_SDC),\
 	  $(OPENROAD) -log $(PD)/logs/4_1_tree.log flow/cts_tree.tcl)
 
 cts: tree
-	$(call stage_run,$(PD)/4_cts.odb,flow/setup.tcl flow/cts.tcl $(PD)/4_1_tree.odb $(FLOW_SDC),\
+	$(call stage_run,$(PD)/4_cts.odb,$(FLOW_SETUP) flow/cts.tcl $(PD)/4_1_tree.odb $(FLOW_SDC),\
 	  $(OPENROAD) -log $(PD)/logs/4_cts.log flow/cts.tcl)
 
 grt: cts
-	$(call stage_run,$(PD)/5_1_grt.odb,flow/setup.tcl flow/route.tcl $(PD)/4_cts.odb $(FLOW_SDC),\
+	$(call stage_run,$(PD)/5_1_grt.odb,$(FLOW_SETUP) flow/route.tcl $(PD)/4_cts.odb $(FLOW_SDC),\
 	  $(OPENROAD) -log $(PD)/logs/5_1_grt.log flow/route.tcl)
 
 route: grt
-	$(call stage_run,$(PD)/5_2_route.odb,flow/setup.tcl flow/detail_route.tcl $(PD)/5_1_grt.odb $(FLOW_SDC),\
+	$(call stage_run,$(PD)/5_2_route.odb,$(FLOW_SETUP) flow/detail_route.tcl $(PD)/5_1_grt.odb $(FLOW_SDC),\
 	  $(OPENROAD) -log $(PD)/logs/5_2_route.log flow/detail_route.tcl)
 
+# ECO repair margins in ps, those of repair after global routing
+ECO_SETUP_MARGIN ?= 5
+ECO_HOLD_MARGIN ?= 10
+export ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+
+# The routed database is extracted in a session of its own, since extraction drops the router's patches.
+# The ECO session reroutes changed nets, so it holds the router's memory (about 26 GB).
 eco: route
-	$(call stage_run,$(PD)/5_3_eco.odb,flow/setup.tcl flow/eco.tcl $(PD)/5_2_route.odb $(FLOW_SDC),\
-	  $(OPENROAD) -log $(PD)/logs/5_3_eco.log flow/eco.tcl)
+	$(call stage_run,$(PD)/5_3_eco.odb,$(FLOW_SETUP) flow/extract.tcl flow/eco.tcl $(PD)/5_2_route.odb $(FLOW_SDC),\
+	  $(OPENROAD) -log $(PD)/logs/5_2_extract.log flow/extract.tcl && \
+	  $(OPENROAD) -log $(PD)/logs/5_3_eco.log flow/eco.tcl,$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
 
 final: eco
-	$(call stage_run,$(PD)/6_final.odb,flow/setup.tcl flow/final.tcl $(PD)/5_3_eco.odb $(PD)/5_3_eco_swaps.txt $(FLOW_SDC),\
+	$(call stage_run,$(PD)/6_final.odb,$(FLOW_SETUP) flow/final.tcl $(PD)/5_3_eco.odb $(FLOW_SDC),\
 	  $(OPENROAD) -log $(PD)/logs/6_final.log flow/final.tcl)
 
 # the layout streamed with the platform's layer map; the macros have no layout of their own

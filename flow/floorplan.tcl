@@ -7,10 +7,12 @@ read_constraints
 read_parasitics_setup
 
 # outline
-# The height is fixed from the measured cell area, and the width is 1.5 times it. A height on the
-# 2.16 um grid keeps the rows (0.27 um) and the macros' M4 pins (0.048 um) on one grid.
-set die_height [expr {[info exists ::env(DIE_HEIGHT)] ? $::env(DIE_HEIGHT) : 162.0}]
-set die_height [expr {round($die_height / 2.16) * 2.16}]
+# The height comes from the area of cells, taps and macros after routing at RTL freeze
+# (19,729 um2), so that it fills 54% of the core less the keep-out at 1.5 : 1. The core lies 2.16 um
+# inside the die. A height on a 0.54 um grid gives whole rows (0.27 um), and 1.5 times it a whole
+# number of sites (0.054 um).
+set die_height [expr {[info exists ::env(DIE_HEIGHT)] ? $::env(DIE_HEIGHT) : 160.92}]
+set die_height [expr {round($die_height / 0.54) * 0.54}]
 set die_width [expr {round(1.5 * $die_height / 0.054) * 0.054}]
 set margin 2.16
 initialize_floorplan -site asap7sc7p5t \
@@ -96,6 +98,7 @@ set context [role_macros $members context/fakeregfile_64x64]
 # specification's floorplan from the pin count and the pitch of the vertical tracks.
 set pair_channel 12.0
 set tag_channel 2.0
+# The macros stand on a 2.16 um grid in y, where row edges (0.27 um) meet the M4 tracks of their pins (0.048 um).
 set grid_x 0.432
 set grid_y 2.16
 set row_width [expr {[[[lindex $extents 0] getMaster] getHeight] / double($dbu)}]

@@ -30,9 +30,13 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # macro grid
-# The core's M5 straps cross the macros, which obstruct M1 to M4 only, and meet their M4 supply stripes.
+# Each macro's supply is a set of M4 stripes across it. The core's M5 straps alone crossed the
+# context memory only twice, which made it the worst point of the grid (2.5% in run 05c), so
+# every macro gets M5 straps of its own every 1.08 um, joined to the core's M6 straps.
 define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE -halo {0.54 0.54 0.54 0.54} -grid_over_boundary
+add_pdn_stripe -grid macros -layer M5 -width 0.216 -spacing 0.324 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 

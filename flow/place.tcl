@@ -8,6 +8,14 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # ports
 buffer_ports
 
+# tie cells
+# Synthesis leaves one tie cell of each value for the whole block (125 TAP set pins on one TIEHIx1
+# in run 05c, 0.80 ns of slew). Each tied pin gets its own tie cell, which the placer puts beside it.
+foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation 0.5 $library/$cell/$port
+}
+
 # global placement
 global_placement -timing_driven -routability_driven -density 0.62 -pad_left 1 -pad_right 1
 estimate_parasitics -placement

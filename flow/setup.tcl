@@ -1,24 +1,10 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set pd $::env(PD)
 set design skien_srr
-set macro_masters {fakeram_256x128 fakeram7_256x32 fakeregfile_64x64}
 
 # libraries
-# SS and FF are the platform's WC and BC sets, in the three flavours that synthesis used.
-# The macros have one typical view, read into both corners and derated in the SDC.
-suppress_message STA 1212
-suppress_message STA 1111
-define_corners ss ff
-foreach corner {ss ff} tag {SS FF} {
-  foreach flavour {L R SL} {
-    foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
-      read_liberty -corner $corner [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_${tag}_nldm_${release}.lib*]
-    }
-  }
-  foreach master $macro_masters {
-    read_liberty -corner $corner $platform/lib/NLDM/$master.lib
-  }
-}
+source [file join [file dirname [info script]] libraries.tcl]
+read_libraries {ss ff}
 
 proc read_physical {} {
   global platform macro_masters

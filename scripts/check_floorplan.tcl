@@ -56,6 +56,8 @@ set die_height [expr {double([$die dy]) / $dbu}]
 # outline
 set aspect [expr {$die_width / $die_height}]
 verdict [expr {abs($aspect - 1.5) <= 0.015}] outline [format "%.2f x %.2f um, aspect %.3f (1.5 within 1%%)" $die_width $die_height $aspect]
+set die_area [expr {$die_width * $die_height}]
+verdict [expr {$die_area <= 38882.0}] outline/area [format "%.0f um2 (at most 38,882 um2, the outline at RTL freeze)" $die_area]
 
 # keep-out
 set keepout_um 25.0
@@ -253,6 +255,20 @@ if {$order ne $planned} {
   lappend faults "row from west is [join $order " "], planned [join $planned " "]"
 }
 verdict [expr {[llength $faults] == 0}] macros/orientation "[llength $faults] faults[expr {[llength $faults] ? ": [some $faults]" : ""}]"
+
+# pin channels
+# Each pair of row macros faces a 12 um channel; anything under 11.5 um loses vertical tracks that the pins need.
+set narrow {}
+for {set index 0} {$index + 1 < [llength $ordered]} {incr index 2} {
+  set west [lindex $ordered $index]
+  set east [lindex $ordered [expr {$index + 1}]]
+  set gap [expr {([[$east getBBox] xMin] - [[$west getBBox] xMax]) / double($dbu)}]
+  if {$gap < 11.5} {
+    lappend narrow [format "%s to %s %.2f um" [$west getName] [$east getName] $gap]
+  }
+}
+verdict [expr {[llength $ordered] == 8 && [llength $narrow] == 0}] macros/channels \
+  "[llength $narrow] of 4 pin channels under 11.5 um[expr {[llength $narrow] ? ": [some $narrow]" : ""}]"
 
 # routing layers
 set max_layer ""

@@ -2,8 +2,9 @@ kind = "block"
 kit = "asap7"
 cells = 100000
 
+# 3% of each rail at 1.25 times the load, judged at the load itself: static drop scales with the load
 [limits]
-ir_drop_pct = 3.0
+ir_drop_pct = 2.4
 
 [routing]
 top_layer = "M7"
@@ -84,3 +85,8 @@ max = 8
 [[goal]]
 figure = "bench_max_bist_cycles"
 max = 19999
+
+# outline at RTL freeze: 54% of the core less the keep-out, 1.5 times as wide as high (241.5 x 161.0 um)
+[[goal]]
+figure = "die_area_um2"
+max = 38882

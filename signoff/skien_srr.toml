@@ -82,6 +82,12 @@ reason = "a DLLx1 lockup latch sits wherever a chain passes between clk and apb_
 [power]
 mode = "func"
 
+# Each macro counts at the greater of its Liberty power and the specification's 2.5 mW at full rate.
+# Liberty gives each single-port macro 2.44 to 2.48 mW and the two-port context memory 4.71 mW at the
+# workload (run 05c), so the single-port macros get the difference on top of their Liberty power.
+macro_mw.fakeram_256x128 = 0.06
+macro_mw.fakeram7_256x32 = 0.06
+
 [[allow]]
 what = "constant_output"
 names = [
