@@ -2,21 +2,6 @@ source flow/setup.tcl
 load_stage $pd/5_3_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-set block [ord::get_db_block]
-
-# threshold swaps of the ECO stage
-set stream [open $pd/5_3_eco_swaps.txt]
-foreach line [split [read $stream] "\n"] {
-  if {$line eq "" || [string index $line 0] eq "#"} continue
-  lassign $line name master
-  set inst [$block findInst $name]
-  set replacement [[ord::get_db] findMaster $master]
-  if {$inst eq "NULL" || $replacement eq "NULL"} {
-    error "eco swap $line names no instance or master"
-  }
-  $inst swapMaster $replacement
-}
-close $stream
 
 # fill
 # The platform's fillers and decaps have supply rails alone, so they go in after routing.
