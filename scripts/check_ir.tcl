@@ -3,9 +3,9 @@ set load [expr {[info exists ::env(IR_LOAD)] ? $::env(IR_LOAD) : "workload"}]
 set bumps [expr {[info exists ::env(BUMPS)] ? $::env(BUMPS) : "signoff/skien_srr.bumps.toml"}]
 set power_file [expr {[info exists ::env(POWER_FILE)] ? $::env(POWER_FILE) : ""}]
 set output [expr {[info exists ::env(IR_DIR)] ? $::env(IR_DIR) : "build/checks/ir"}]
-set limit_mv [expr {[info exists ::env(IR_LIMIT_MV)] ? $::env(IR_LIMIT_MV) : 18.9}]
+set factor [expr {[info exists ::env(IR_FACTOR)] ? $::env(IR_FACTOR) : 1.25}]
 set supply 0.63
-set factor 1.25
+set limit_mv [expr {0.03 * $supply * 1e3 * $factor / 1.25}]
 
 proc give_up {reason} {
   puts "FAIL  ir/$::load: $reason"
@@ -13,12 +13,21 @@ proc give_up {reason} {
 }
 
 # loads
-# The macros stand in at the requirements' 2.5 mW at full rate, and at 0.29 mW each in shift at 100 MHz.
+# Each macro is counted once, at the greater of its Liberty power at the load's activity and the
+# specification's 2.5 mW at full rate, scaled by its access rate in the load. In shift every macro is
+# taken as accessed in every cycle of the 100 MHz shift clock, 100 / 850 of full rate.
 switch $load {
-  workload { set sdc constraints/func.sdc; set macro_mw 2.5 }
-  bist { set sdc constraints/bist.sdc; set macro_mw 2.5 }
-  shift { set sdc constraints/shift.sdc; set macro_mw 0.29 }
+  workload { set sdc constraints/func.sdc; set rate 1.0 }
+  bist { set sdc constraints/bist.sdc; set rate 1.0 }
+  shift { set sdc constraints/shift.sdc; set rate [expr {100.0 / 850.0}] }
   default { give_up "IR_LOAD is $load, not workload, bist or shift" }
+}
+set macro_floor [expr {2.5e-3 * $rate}]
+if {$load in {workload bist} && $power_file eq ""} {
+  give_up "no power file for the $load load (POWER_FILE), from sign-off's power check of that load"
+}
+if {$load eq "shift" && $power_file ne ""} {
+  give_up "the shift load takes no power file, since no simulation of shift gives one"
 }
 foreach file [concat $database $bumps $power_file] {
   if {![file exists $file]} {
@@ -61,6 +70,7 @@ set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE_BUILT)] ? $::env(CLO
 read_sdc $sdc
 read_parasitics_setup
 estimate_parasitics -placement
+source scripts/kit_resistance.tcl
 set block [ord::get_db_block]
 set scene [sta::find_scene ss]
 
@@ -76,10 +86,10 @@ proc plain {name} {
   string map {\\ ""} $name
 }
 
-# logic power per instance, in watts
-set logic [dict create]
-set logic_source ""
-if {$load eq "workload" && $power_file ne ""} {
+# power per instance, in watts
+set listed [dict create]
+set source ""
+if {$power_file ne ""} {
   set stream [open $power_file]
   set header ""
   set unit ""
@@ -110,41 +120,22 @@ if {$load eq "workload" && $power_file ne ""} {
       close $stream
       give_up "$power_file line $number not read: $line"
     }
-    dict set logic [plain [lindex $fields $name_column]] [expr {$value * $unit}]
+    dict set listed [plain [lindex $fields $name_column]] [expr {$value * $unit}]
   }
   close $stream
-  set logic_source "from $power_file"
-} elseif {$load eq "workload"} {
-  foreach inst [$block getInsts] {
-    dict set logic [plain [$inst getName]] [sta_power [$inst getName]]
+  if {[dict size $listed] == 0} {
+    give_up "$power_file lists no instance"
   }
-  set logic_source "estimated at OpenSTA's default activity (inputs 0.1, propagated), no workload file"
-} elseif {$load eq "bist"} {
-  # The command and fill ports are held, and the engine's and collars' registers toggle half the cycles.
-  set engine {}
-  foreach inst [$block getInsts] {
-    if {[regexp {^u_(bist|tag|bitmap_\d|extent_\d|context)\.} [$inst getName]] && ![[$inst getMaster] isBlock]} {
-      foreach pin {QN Q} {
-        if {[$inst findITerm $pin] ne "NULL"} {
-          lappend engine [get_pins [$inst getName]/$pin]
-        }
-      }
-    }
-  }
-  set_power_activity -input -activity 0.0
-  set_power_activity -pins $engine -activity 0.5
-  foreach inst [$block getInsts] {
-    dict set logic [plain [$inst getName]] [sta_power [$inst getName]]
-  }
-  set logic_source "estimated with [llength $engine] engine and collar register outputs at activity 0.5 and the ports held"
+  set source "from $power_file"
 } else {
-  # Random shift data toggles every flop output half the shift cycles, and the logic behind follows.
+  # Random shift data toggles every flop output in half of the shift cycles, and every net behind the
+  # flops is taken at the same activity, which bounds the logic's toggling from above.
   set_power_activity -global -activity 0.5
   set_power_activity -input -activity 0.5
   foreach inst [$block getInsts] {
-    dict set logic [plain [$inst getName]] [sta_power [$inst getName]]
+    dict set listed [plain [$inst getName]] [sta_power [$inst getName]]
   }
-  set logic_source "estimated at activity 0.5 on every net at the shift clock"
+  set source "estimated at activity 0.5 on every net at the shift clock"
 }
 
 # instance powers
@@ -152,37 +143,50 @@ if {$load eq "workload" && $power_file ne ""} {
 # the difference between its wanted power and what the timer gives it.
 set logic_total 0.0
 set macro_total 0.0
+set raised 0.0
 set missing {}
 set macros 0
+set matched 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [$inst getMaster]
-  if {[$master isBlock]} {
-    set want [expr {$macro_mw * 1e-3}]
-    set macro_total [expr {$macro_total + $want}]
-    incr macros
-  } elseif {[dict exists $logic [plain $name]]} {
-    set want [dict get $logic [plain $name]]
-    set logic_total [expr {$logic_total + $want}]
+  if {[dict exists $listed [plain $name]]} {
+    set want [dict get $listed [plain $name]]
+    incr matched
   } elseif {[$master getType] in {CORE_WELLTAP CORE_SPACER}} {
     set want 0.0
   } else {
     lappend missing $name
     continue
   }
+  if {[$master isBlock]} {
+    if {$want < $macro_floor} {
+      set raised [expr {$raised + $macro_floor - $want}]
+      set want $macro_floor
+    }
+    set macro_total [expr {$macro_total + $want}]
+    incr macros
+  } else {
+    set logic_total [expr {$logic_total + $want}]
+  }
   set_pdnsim_inst_power -inst $name -power [expr {$factor * $want - [sta_power $name]}] -corner ss
 }
 if {[llength $missing]} {
   give_up "[llength $missing] instances have no power in $power_file, [lrange $missing 0 3]"
 }
+# a power file of another database lists instances that this one lacks
+if {$matched != [dict size $listed]} {
+  give_up "$power_file lists [expr {[dict size $listed] - $matched}] instances that $database lacks"
+}
 if {$macros != 10} {
   give_up "$macros macros in $database, not 10"
 }
 
-puts "database $database, load $load, constraints $sdc, wires estimated from placement"
-puts "logic power $logic_source"
-puts [format "logic %.2f mW, macros %d x %.2f mW, %.2f mW at %.2f times: %.2f mW" [expr {$logic_total * 1e3}] \
-  $macros $macro_mw [expr {($logic_total + $macro_total) * 1e3}] $factor [expr {$factor * ($logic_total + $macro_total) * 1e3}]]
+puts "database $database, load $load, constraints $sdc, the kit's layer resistances"
+puts "power $source"
+puts [format "logic %.2f mW, %d macros %.2f mW (%.2f mW of it to reach %.2f mW each), %.2f mW at %.2f times: %.2f mW" \
+  [expr {$logic_total * 1e3}] $macros [expr {$macro_total * 1e3}] [expr {$raised * 1e3}] [expr {$macro_floor * 1e3}] \
+  [expr {($logic_total + $macro_total) * 1e3}] $factor [expr {$factor * ($logic_total + $macro_total) * 1e3}]]
 puts "sources: [dict size $sources] rails from $bumps, [llength [dict get $sources VDD]] VDD and [llength [dict get $sources VSS]] VSS feed points"
 
 # static drop per rail
@@ -234,7 +238,7 @@ foreach rail {VDD VSS} {
   if {!$ok} {
     incr failed
   }
-  lappend verdicts [format "%s  ir/%s/%s: %.2f mV static drop at %.2f times the load (at most %.1f mV, 3%% of %.2f V)" \
+  lappend verdicts [format "%s  ir/%s/%s: %.2f mV static drop at %.2f times the load (at most %.2f mV at this factor, for 3%% of %.2f V at 1.25 times)" \
     [expr {$ok ? "PASS" : "FAIL"}] $load $rail $drop_mv $factor $limit_mv $supply]
 }
 
