@@ -1,5 +1,5 @@
 source flow/views_setup.tcl
-read_corner_libraries {ss ff}
+read_view_libraries {ss tt ff}
 
 # Only the netlist, its parasitics and the flattened constraints are read. Every message from here
 # to the end mark fails the view.

@@ -1,38 +1,31 @@
-# libraries of the named corners only
-# The cell sets are those of flow/setup.tcl, with the platform's TT set added for the typical view.
-proc read_corner_libraries {corners} {
-  set platform $::env(FLOW_HOME)/platforms/asap7
-  set tags {ss SS tt TT ff FF}
+source [file join [file dirname [info script]] libraries.tcl]
 
-  # known liberty messages, and the macro views read once a corner
-  foreach id {1212 1111 1140} {
-    if {[info commands suppress_message] ne ""} {
-      suppress_message STA $id
-    } else {
-      suppress_msg $id
-    }
+# OpenSTA passes no rising edge through the platform's clock gate while its ENA or SE is held at 1,
+# which leaves every gated register untimed in shift. The views read copies of the SEQ sets without
+# the gate's arc conditions, which mk/views.mk writes to VIEWS_LIBERTY.
+# The flow's own list is read, with read_liberty wrapped so that each SEQ set comes from that folder;
+# the list stays in one place and the flow's stages keep their inputs.
+proc read_view_libraries {corners} {
+  set folder $::env(VIEWS_LIBERTY)
+  if {![file isdirectory $folder]} {
+    error "missing folder $folder"
   }
-
-  define_corners {*}$corners
-  foreach corner $corners {
-    if {![dict exists $tags $corner]} {
-      error "no library set for corner $corner (one of [dict keys $tags])"
-    }
-    set tag [dict get $tags $corner]
-    foreach flavour {L R SL} {
-      foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
-        set files [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_${tag}_nldm_${release}.lib*]
-        if {[llength $files] != 1} {
-          error "expected one Liberty file for $group ${flavour}VT $tag, found [llength $files]"
-        }
-        read_liberty -corner $corner [lindex $files 0]
+  rename read_liberty platform_read_liberty
+  proc read_liberty {args} {
+    set path [lindex $args end]
+    if {[string match *_SEQ_* [file tail $path]]} {
+      set path [file join $::env(VIEWS_LIBERTY) [file tail $path]]
+      if {![file isfile $path]} {
+        error "missing $path"
       }
     }
-
-    # the macros have a typical view only, which serves every corner
-    foreach master {fakeram_256x128 fakeram7_256x32 fakeregfile_64x64} {
-      read_liberty -corner $corner $platform/lib/NLDM/$master.lib
-    }
+    platform_read_liberty {*}[lrange $args 0 end-1] $path
+  }
+  try {
+    read_libraries $corners
+  } finally {
+    rename read_liberty {}
+    rename platform_read_liberty read_liberty
   }
 }
 

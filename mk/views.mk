@@ -1,22 +1,32 @@
 VIEWS_DIR ?= build/views
 VIEWS_LOGS ?= build/views_logs
+VIEWS_LIBERTY ?= build/views_liberty
 VIEWS_DB ?= $(PD)/6_final.odb
 VIEWS_GDS ?= $(PD)/6_final.gds
 VIEWS_CHAINS ?= $(PD)/skien_srr_chains.txt
 VIEWS_PARASITICS ?= extract
 VIEWS_THREADS ?= 2
+VIEWS_CHECK ?= build/views_check
+VIEWS_SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
 
-VIEWS_OPENROAD = FLOW_HOME=$(FLOW_HOME) PD=$(PD) openroad -exit -no_splash -threads $(VIEWS_THREADS)
-VIEWS_STA = FLOW_HOME=$(FLOW_HOME) sta -no_splash -exit -threads $(VIEWS_THREADS)
+VIEWS_OPENROAD = VIEWS_LIBERTY=$(VIEWS_LIBERTY) FLOW_HOME=$(FLOW_HOME) PD=$(PD) openroad -exit -no_splash -threads $(VIEWS_THREADS)
+VIEWS_STA = VIEWS_LIBERTY=$(VIEWS_LIBERTY) FLOW_HOME=$(FLOW_HOME) sta -no_splash -exit -threads $(VIEWS_THREADS)
+VIEWS_TCLSH = VIEWS_LIBERTY=$(VIEWS_LIBERTY) FLOW_HOME=$(FLOW_HOME) tclsh
 VIEW := $(VIEWS_DIR)/skien_srr
 VIEW_CORNERS := ss tt ff
 VIEW_MODES := func shift capture bist
 VIEW_CONSTRAINTS := $(wildcard constraints/*.tcl)
+VIEWS_SETUP := flow/views_setup.tcl flow/libraries.tcl
 
 VIEW_FILES := $(VIEW).gds $(VIEW).lef $(VIEW_CORNERS:%=$(VIEW)_%.lib) $(VIEW).v $(VIEW)_lvs.v $(VIEW).spef \
   $(VIEW_MODES:%=$(VIEW)_%.sdc) $(VIEW)_chains.txt $(VIEW)_test.txt
 
-.PHONY: views views-only
+# The platform's SEQ sets, with the clock gate's arc conditions removed (see flow/views_setup.tcl).
+VIEWS_SEQUENTIAL := $(foreach flavour,L R SL,$(foreach corner,SS TT FF,\
+  $(VIEWS_LIBERTY)/asap7sc7p5t_SEQ_$(flavour)VT_$(corner)_nldm_220123.lib))
+VIEWS_GATE_CONDITION := when : "(ENA) + (!ENA \* SE)";
+
+.PHONY: views views-only views-check views-timing views-model views-scan views-bist
 
 # gds runs the flow through final; views-only takes the final database and layout as they stand
 views: gds
@@ -25,27 +35,32 @@ views: gds
 views-only: $(VIEW_FILES)
 	@ls -l $(VIEW_FILES)
 
+$(VIEWS_LIBERTY)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	grep -q '$(VIEWS_GATE_CONDITION)' $<
+	sed '/$(VIEWS_GATE_CONDITION)/d' $< > $@.part && mv $@.part $@
+
 $(VIEW).gds: $(VIEWS_GDS)
 	@mkdir -p $(@D)
 	test -s $<
 	cp $< $@.part && mv $@.part $@
 
-$(VIEW).lef: $(VIEWS_DB) flow/views_lef.tcl flow/views_setup.tcl flow/setup.tcl
+$(VIEW).lef: $(VIEWS_DB) flow/views_lef.tcl $(VIEWS_SETUP) flow/setup.tcl
 	@mkdir -p $(@D) $(VIEWS_LOGS)
 	VIEWS_DB=$(VIEWS_DB) VIEWS_OUTPUT=$@ $(VIEWS_OPENROAD) -log $(VIEWS_LOGS)/lef.log flow/views_lef.tcl
 
-$(VIEW).v $(VIEW)_lvs.v &: $(VIEWS_DB) flow/views_netlist.tcl flow/views_setup.tcl
+$(VIEW).v $(VIEW)_lvs.v &: $(VIEWS_DB) flow/views_netlist.tcl $(VIEWS_SETUP)
 	@mkdir -p $(@D) $(VIEWS_LOGS)
 	VIEWS_DB=$(VIEWS_DB) VIEWS_OUTPUT=$(VIEW).v VIEWS_LVS_OUTPUT=$(VIEW)_lvs.v \
 	  $(VIEWS_OPENROAD) -log $(VIEWS_LOGS)/netlist.log flow/views_netlist.tcl
 
 # VIEWS_PARASITICS=estimate lets a placed database stand in while the routed one is built
-$(VIEW).spef: $(VIEWS_DB) flow/views_spef.tcl flow/views_setup.tcl
+$(VIEW).spef: $(VIEWS_DB) flow/views_spef.tcl $(VIEWS_SETUP) $(VIEWS_SEQUENTIAL)
 	@mkdir -p $(@D) $(VIEWS_LOGS)
 	VIEWS_DB=$(VIEWS_DB) VIEWS_OUTPUT=$@ VIEWS_PARASITICS=$(VIEWS_PARASITICS) \
 	  $(VIEWS_OPENROAD) -log $(VIEWS_LOGS)/spef.log flow/views_spef.tcl
 
-$(VIEWS_DIR)/skien_srr_%.lib: $(VIEWS_DB) $(VIEW).spef flow/views_model.tcl flow/views_setup.tcl \
+$(VIEWS_DIR)/skien_srr_%.lib: $(VIEWS_DB) $(VIEW).spef flow/views_model.tcl $(VIEWS_SETUP) $(VIEWS_SEQUENTIAL) \
   constraints/views.sdc constraints/func.sdc $(VIEW_CONSTRAINTS)
 	VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEW).spef VIEWS_CORNER=$* VIEWS_OUTPUT=$@ \
 	  $(VIEWS_OPENROAD) -log $(VIEWS_LOGS)/lib_$*.log flow/views_model.tcl
@@ -53,7 +68,7 @@ $(VIEWS_DIR)/skien_srr_%.lib: $(VIEWS_DB) $(VIEW).spef flow/views_model.tcl flow
 # Each mode is flattened by write_sdc, then read alone in sta with the netlist and parasitics of the
 # views; it must read without a message and give the slacks and check_setup of the session that wrote it.
 $(VIEWS_DIR)/skien_srr_%.sdc: $(VIEWS_DB) $(VIEW).spef $(VIEW).v flow/views_sdc.tcl flow/views_sdc_check.tcl \
-  flow/views_setup.tcl constraints/%.sdc $(VIEW_CONSTRAINTS)
+  $(VIEWS_SETUP) $(VIEWS_SEQUENTIAL) constraints/%.sdc $(VIEW_CONSTRAINTS)
 	VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEW).spef VIEWS_MODE=$* VIEWS_OUTPUT=$@.part VIEWS_REFERENCE=$(VIEWS_LOGS)/sdc_$* \
 	  $(VIEWS_OPENROAD) -log $(VIEWS_LOGS)/sdc_$*.log flow/views_sdc.tcl
 	VIEWS_NETLIST=$(VIEW).v VIEWS_SPEF=$(VIEW).spef VIEWS_OUTPUT=$@.part VIEWS_REFERENCE=$(VIEWS_LOGS)/sdc_$* \
@@ -74,3 +89,37 @@ $(VIEW)_chains.txt: $(VIEWS_CHAINS)
 $(VIEW)_test.txt: doc/test_program.rst doc/interface.rst flow/views_test.tcl
 	@mkdir -p $(@D)
 	VIEWS_OUTPUT=$@ $(VIEWS_OPENROAD) flow/views_test.tcl
+
+# checks of the views as the chip top reads them
+# They take the files in VIEWS_DIR as they stand and build none of them. Each runs even when an
+# earlier one fails, and make fails at the end if any did.
+views-check:
+	@failed=""; \
+	for check in timing model scan bist; do \
+	  $(MAKE) --no-print-directory views-$$check || failed="$$failed views-$$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
+	echo "views-check: all four checks passed"
+
+# every mode at every corner against sign-off's slacks of the same database
+# Sign-off refers each port budget to the register nearest the mean clock arrival at its own corner,
+# while the delivered SDC names one register for all three, which moves port slacks by a picosecond
+# or so at TT.
+VIEWS_TIMING_TOLERANCE_PS ?= 2
+views-timing: $(VIEWS_SEQUENTIAL)
+	$(VIEWS_TCLSH) tests/views/timing.tcl $(VIEWS_DIR) $(VIEWS_SIGNOFF_REPORT) $(VIEWS_DB) \
+	  $(VIEWS_CHECK)/timing $(VIEWS_CHECK)/timing.txt "$(VIEW_MODES)" "$(VIEW_CORNERS)" $(VIEWS_TIMING_TOLERANCE_PS)
+
+# each corner's model and abstract in a top of their own against the flat netlist
+# An output's delay table interpolates its driver over the load and leaves out the output wire's slew,
+# which moves output slacks by up to a few picoseconds.
+VIEWS_MODEL_TOLERANCE_PS ?= 3
+views-model: $(VIEWS_SEQUENTIAL)
+	$(VIEWS_TCLSH) tests/views/model.tcl $(VIEWS_DIR) $(VIEWS_CHECK)/model $(VIEWS_CHECK)/model.txt "$(VIEW_CORNERS)" \
+	  $(VIEWS_MODEL_TOLERANCE_PS)
+
+views-scan:
+	@$(MAKE) --no-print-directory scan-sim NETLIST=$(VIEW).v CHAINS=$(VIEW)_chains.txt GATESIM=$(VIEWS_CHECK)
+
+views-bist:
+	tclsh tests/views/bist_sim.tcl $(VIEW).v $(DESIGN_JSON) $(VIEWS_CHECK)/bist $(VIEWS_CHECK)/bist.txt
