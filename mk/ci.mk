@@ -1,14 +1,21 @@
 CI_CONFIG := signoff/skien_srr.toml
 CI_PLACED := $(PD)/3_stitch.odb
-CI_THREADS := 4
+CI_FUNCTION_THREADS := 6
+CI_FLOW_THREADS := 8
+CI_LOGS := build/ci
 
 SCAN_UNSTITCHED ?= 0
 
 .PHONY: ci ci-function ci-place ci-early ci-floorplan
 
+# The function checks run beside the flow, at thread counts that together fill 14 of the 15 cores.
+# Their log is printed once they end, so that the two do not interleave.
 ci:
-	@passed=0; failed=0; \
-	for step in function place early floorplan; do \
+	@mkdir -p $(CI_LOGS); \
+	passed=0; failed=0; \
+	echo "== ci-function (in the background, log $(CI_LOGS)/function.log)"; \
+	$(MAKE) --no-print-directory ci-function > $(CI_LOGS)/function.log 2>&1 & function_pid=$$!; \
+	for step in place early floorplan; do \
 	  echo "== ci-$$step"; \
 	  if $(MAKE) --no-print-directory ci-$$step; then \
 	    passed=$$((passed + 1)); \
@@ -17,17 +24,26 @@ ci:
 	    echo "ci-$$step failed"; \
 	  fi; \
 	done; \
+	echo "== ci-function"; \
+	if wait $$function_pid; then function_status=0; else function_status=1; fi; \
+	cat $(CI_LOGS)/function.log; \
+	if [ $$function_status -eq 0 ]; then \
+	  passed=$$((passed + 1)); \
+	else \
+	  failed=$$((failed + 1)); \
+	  echo "ci-function failed"; \
+	fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 ci-function:
-	signoff run $(CI_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(CI_THREADS)
+	signoff run $(CI_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(CI_FUNCTION_THREADS)
 
 ci-place:
-	$(MAKE) --no-print-directory stitch
+	$(MAKE) --no-print-directory stitch THREADS=$(CI_FLOW_THREADS)
 
 ci-early:
-	signoff run $(CI_CONFIG) --early $(CI_PLACED) --out build/signoff/ci-early -j $(CI_THREADS)
+	signoff run $(CI_CONFIG) --early $(CI_PLACED) --out build/signoff/ci-early -j 4
 
 ci-floorplan:
-	FLOORPLAN_DB=$(CI_PLACED) SCAN_UNSTITCHED=$(SCAN_UNSTITCHED) openroad -exit -no_splash -threads $(CI_THREADS) scripts/check_floorplan.tcl
+	FLOORPLAN_DB=$(CI_PLACED) SCAN_UNSTITCHED=$(SCAN_UNSTITCHED) openroad -exit -no_splash -threads 4 scripts/check_floorplan.tcl
