@@ -1,7 +1,9 @@
 Skien-SRR design review
 =======================
 
-The architecture was reviewed before the RTL, by working concrete cases through it. Each finding below was shown with a failing case, and the design was corrected. The tests named are testbench runs (workload, split, latency, random, bist_apb, bist_tap and resets), the two protocol models run by ``make model``, the sign-off checks and the project's own scripts. The status gives the result on commit 7be592f. The bench passed 16 of 16 items in ``signoff run --only bench``, and both protocol models passed in ``make model``.
+The architecture was reviewed before the RTL, by working concrete cases through it. Each finding below was shown with a failing case, and the design was corrected. The tests named are testbench runs (workload, split, latency, random, bist_apb, bist_tap, resets and cases), the two protocol models run by ``make model``, the sign-off checks and the project's own scripts.
+
+The status gives what was run with the RTL and testbench of run 05c, unchanged since the RTL freeze at commit 4c03b01. ``signoff run --only lock,design,bench,coverage`` passed, with 16 of 16 bench items, 98.3% of lines and 97.3% of branches covered. ``signoff run --only mutants`` caught 27 of 30 drawn mutants and 19 of 20 in control logic. ``make model`` passed both protocol models (6,595,791 and 1,240,800 states), and ``make model-counterexamples`` found each of its five counterexamples. ``make xcheck`` passed on the final netlist of run 05c and on the RTL. Timing, layout and IR figures come only from a full ``signoff run`` and the project's checks on the routed database, so those rows rest on run 05c.
 
 .. list-table::
    :header-rows: 1
@@ -18,67 +20,67 @@ The architecture was reviewed before the RTL, by working concrete cases through 
      - high
      - The context record is written once per command from the result of cycle 4. The backend error bit of each context is kept in flops.
      - workload run with every completion field checked, random run mixing hits, misses, range errors and backend errors back to back
-     - passes
+     - workload and random runs pass
    * - R2
      - A one-run command whose count is raised only at the sub-read handshake is done in cycle 7 with a count of zero. It retires as ok, and its later completion is dropped as a stray. Back-pressure on ``sub_ready`` stretches the window.
      - medium
      - The count is loaded with the run total when the record is written, and a context is done when its count is zero.
      - random run with ``sub_ready`` held low for long stretches, completions checked against the reference model
-     - passes
+     - random runs pass
    * - R3
      - Command A has 40 runs and B to E follow. The pass hold stops the earlier stages after the reads of D and E were issued, and since the macros drive unknown data after a cycle without a read, D's data is lost.
      - high
      - A read is issued only when its data has a register to land in, and the reads behind a hold are replayed once it ends.
      - split run back to back, random run with ``sub_ready`` and ``punt_ready`` back-pressure, pipeline model
-     - passes
+     - split and random runs and the pipeline model pass
    * - R4
      - The pass is written into the serializer at the end of cycle 6 and reaches the output register at the end of cycle 7, so ``sub_valid`` rises in cycle 8 with no margin.
      - medium
      - Slot 0 bypasses an empty serializer into the output register, so the first sub-read leaves in cycle 7. The 8 cycles are stated as a hard budget.
      - latency run, ``bench_max_first_subread_cycles`` in the goals check
-     - passes
+     - latency run passes with ``bench_max_first_subread_cycles`` at 7. The goals check passes on run 06b (7, at most 8)
    * - R5
      - BIST starts between beats 2 and 3 of a fill of index 17 and overwrites every word, and the remaining beats then set index 17 valid with March data in three words. Or BIST waits for a punted context, which waits for the punt port, while firmware waits for ``fill_ready``.
      - high
      - BIST starts only between fills, and a punted context is done when its punt enters the punt queue. Further cases 1 and 5 refine the start condition.
      - bist_apb run started during a fill with punts pending, message model
-     - passes
+     - bist_apb run and the message model pass
    * - R6
      - ``rst_n`` pulses while context 5 has sub-reads at the backend. After the sweep a new command takes context 5, a stale completion decrements its count, and it completes as ok before its data has arrived.
      - high
      - ``rst_n`` abandons every outstanding sub-read, and the backend must be reset with it. The interface and the integration notes state this.
      - resets run with the backend model reset with ``rst_n`` in mid-traffic and the first transfer after release checked
-     - passes
+     - both resets runs pass
    * - R7
      - ``rst_n`` falls between edges while ``cmd_valid`` is high. ``cmd_ready`` is still high at the next edge, so the queue engine sees the command taken while the intake register resets. ``fill_ready``, ``subcpl_ready`` and ``apb_pready`` behave alike.
      - high
      - Each reset is synchronized on both edges, and the ready and valid outputs are cleared one cycle before the logic behind them. A first fix that gated each ready with the asynchronous reset was replaced (further case 3).
      - resets run with a reset asserted in each phase of a transfer on every port, four-state simulation after reset
-     - resets runs pass, four-state simulation not run
+     - both resets runs pass. ``make xcheck`` passes on the run 06b netlist and on the RTL, with all 10 control outputs known after reset
    * - R8
      - Firmware starts BIST of the context memory alone from APB. The TAP's start of all ten is ignored, and the TAP reads done and ten pass bits, nine of them for macros never tested.
      - medium
      - Both sides read the mask that actually ran and a sticky start-ignored flag. A TAP start wins in the same cycle.
      - bist_apb and bist_tap runs, with starts from both sides in one cycle and a start during a run
-     - passes
+     - bist_apb and bist_tap runs pass
    * - R9
      - A bench figure bound by its first printing holds only the first BIST run to the limit of 20,000 cycles.
      - medium
      - The limits bind ``bench_max_bist_cycles``, and every bench figure by its maximum or minimum over all runs.
      - goals check over the bist_apb and bist_tap runs
-     - goals pass in run 05c (``bench_max_bist_cycles`` 6,939 over both runs)
+     - bench runs give ``bench_max_bist_cycles`` 6,939. The goals check passes on run 06b (6,939, at most 19,999)
    * - R10
      - With VDD and VSS alternating on one 50 um array, each rail's bumps are 70.7 um apart and each bump feeds twice the area. The estimated drop with the logic exceeds 3%.
      - high
      - Each rail has its own 50 um grid, VSS offset by 25 um in x and y. Each bump is fed over its pad footprint on the M9 straps, and the M8 and M9 mesh continues over the keep-out.
      - ``ir`` check on the workload, the project's IR script for BIST and scan shift, all at 1.25 times the load
-     - run 05c: 2.52% at the workload itself by ``ir`` (3.15% scaled to 1.25 times, pending), BIST 2.27% and shift 0.24% at 1.25 times by the own script
+     - passes on run 06b. ``ir`` gives 1.27% at the workload and 1.71% in BIST (``make ir-bist``) against the specification's 2.4% at the load itself. The own script gives 1.59%, 2.14% and 0.24% for the workload, BIST and scan shift at 1.25 times
    * - R11
      - The registers of the design come to about 9,800 flops, about 3,570 um2 as scan flops, 55% of the 6,500 um2 first assumed. With hold buffers and growth, 8,200 to 9,500 um2 gives 59 to 63% utilization on 228 x 152 um.
      - medium
      - The estimate is 9,000 um2, which gives about 242 x 162 um. The outline is fixed from the measured area at the first full pass.
      - utilization of the first placed run, held by the project's floorplan script in CI, and the own utilization check on the routed design
-     - 53.2% of the core less the keep-out after routing (run 05c); 54% gives an outline of 241.5 x 161.0 um
+     - passes on run 06b, 53.8% of the core less the keep-out after routing on a die of 241.38 x 160.92 um (38,843 um2, within the outline goal of 38,882 um2)
 
 The ceiling of 100,000 cells was kept at twice the estimate, although the size check allows 1.5 times it, because synthesis settings alone move the count by half. The size is steered to about 50,000 placed cells by ``SLOTS``.
 
@@ -100,31 +102,31 @@ Further cases
      - high
      - The fill already begun takes its remaining beats, and new headers are refused until BIST ends.
      - bist_apb run started between fill beats, message model
-     - passes
+     - bist_apb run and the message model pass. With ``BIST_WAITS_FOR_FILL`` false the model finds an entry left valid with March data
    * - 2
      - Firmware that handles one punt at a time waits for ``cmd_ready`` before it takes the next punt, while the queue engine keeps sending misses. The fifth miss finds the punt queue full, the pipeline holds, ``cmd_ready`` falls and neither side moves.
      - high
      - No change to the block. The interface requires firmware to take every punt without waiting for any command or fill to be accepted.
      - message model with that firmware rule, random run with ``punt_ready`` back-pressure
-     - passes
+     - random runs and the message model pass. With ``PUNTS_TAKEN_FREELY`` false the model deadlocks, with BIST starts and without
    * - 3
      - ``rst_n`` falls 100 ps before an edge. An asynchronous gate on ``cmd_ready`` changes it inside the queue engine's setup window, and the assertion reaches the block's own synchronous logic at an arbitrary point in the cycle.
      - high
      - Both edges of ``rst_n`` and ``apb_presetn`` are synchronized, the ready and valid outputs are cleared one cycle before the logic, and no output is gated asynchronously. The minimum reset lengths were lengthened to cover the synchronizers.
      - resets run at the minimum lengths, alone and together, from random states and in each cycle of a crossing, crossings check
-     - passes
+     - both resets runs pass. The crossings check passes on run 06b
    * - 4
      - A two-flop synchronizer on ``jtag_trst_n`` keeps the TAP in reset for two ``jtag_tck`` edges after the release, so the first two ``jtag_tms`` values of a test sequence are ignored.
      - medium
      - ``jtag_trst_n`` clears the TAP directly, and ``jtag_tms`` must be high while it rises.
      - bist_tap run driving ``jtag_tms`` from the first edge after a reset of minimum length
-     - passes
+     - bist_tap run passes
    * - 5
      - A command accepted in the cycle of a BIST start is still in the skid buffer or intake register while no context is in use, so BIST takes the memories and the command reads March data.
      - high
      - A start waits until no context is in use and the command and fill input registers, the pipeline and the skid buffers are empty.
      - bist_apb and bist_tap runs started in the cycle after a command handshake, message model
-     - passes
+     - bist_apb and bist_tap runs and the message model pass
 
 Changes after the review
 ------------------------
@@ -146,11 +148,11 @@ The read steering of the intake changed after the first placed runs, and the cha
      - high
      - The address is steered by last cycle's hold, and the read stage keeps data only when the steering matched the hold that applied. A misdirected read is issued again in the next cycle, which costs one bubble at each edge of the hold.
      - pipeline model with the match switched off (a command then takes data read for another), split and random runs, run 03 timing
-     - passes
+     - split and random runs and the pipeline model pass, and with ``STEERING_CHECKED`` false the model captures data read for another command. Timing passes on run 06b (+4.9 ps setup slack at SS)
    * - 7
      - At power-up, ``rst_n`` at its minimum of 8 ``clk`` cycles ends about 15 ns after time zero, while the APB side's request flop is cleared only when the synchronized ``apb_presetn`` takes effect, up to three ``apb_pclk`` cycles later. The ``clk`` side then serves whatever request and index the APB side powered up with, which can start BIST or write a register. The four-state simulation shows ``cmd_ready`` and ``fill_ready`` unknown from the end of the tag sweep on.
      - high
      - Power-up rule in the interface: ``rst_n`` stays asserted for at least 48 ``clk`` cycles after ``apb_presetn`` is first asserted. The four-state simulation needs 38. An RTL guard was not taken, because the ``clk`` side cannot tell a power-up request from one that waits across a later ``rst_n`` alone.
      - four-state simulation (``make xcheck``) at the power-up sequence, and seen failing at 8 cycles
-     - passes at 48 cycles, fails at 8
+     - ``make xcheck`` passes at 48 cycles and fails at 8, where ``cmd_ready`` and ``fill_ready`` are unknown from 316.6 ns on the netlist and the RTL
 

@@ -11,6 +11,7 @@ Runs
      - WNS (ps)
      - TNS (ps)
      - Hold (ps)
+     - Hold buffers
      - Overflow
      - DRC
      - Area (um2)
@@ -22,6 +23,7 @@ Runs
      - -117.6
      - -3,169
      - -4.3
+     - no tree
      - 0
      - not run
      - 20,036
@@ -33,6 +35,7 @@ Runs
      - -224.7
      - -1,306.9
      - +5.8
+     - no tree
      - 0
      - not run
      - 18,872
@@ -44,6 +47,7 @@ Runs
      - -80.8
      - -732.9
      - +3.7
+     - no tree
      - 0
      - not run
      - 18,892
@@ -55,6 +59,7 @@ Runs
      - -93.9
      - -184.5
      - +5.8
+     - no tree
      - 0
      - not run
      - 18,880
@@ -66,6 +71,7 @@ Runs
      - -134.6
      - -2,538.8
      - +3.7
+     - no tree
      - 0
      - not run
      - 18,877
@@ -77,6 +83,7 @@ Runs
      - +15.8
      - 0
      - +5.0
+     - no tree
      - 0
      - not run
      - 18,945
@@ -88,6 +95,7 @@ Runs
      - +5.0
      - 0
      - +9.3
+     - 5,553
      - 0
      - not run
      - 19,961
@@ -99,9 +107,46 @@ Runs
      - +3.1
      - 0
      - +0.8
+     - 5,223
      - 0
      - 0 router markers, DRC passes
      - 19,612
      - r05_first_full_pass.rst
+   * - 06
+     - 8bb2017 (not kept)
+     - 11
+     - global routing, new outline with run 05's tree
+     - +5.6
+     - 0
+     - +9.4
+     - 5,388
+     - 0
+     - not run
+     - not measured
+     - r06_full_pass.rst
+   * - 06a
+     - d1658b4 (not kept)
+     - 11
+     - detailed routing, sign-off without the ECO stage (SIGNOFF FAIL)
+     - -17.1
+     - -29.3
+     - -1.9
+     - 4,800
+     - 0
+     - 0 router markers, DRC passes
+     - 19,578
+     - r06_full_pass.rst
+   * - 06b
+     - 813e4bf (not kept)
+     - 11
+     - GDS and full sign-off after the ECO stage (SIGNOFF OPEN, clock slew of one register)
+     - +4.9
+     - 0
+     - +7.9
+     - 4,800
+     - 0
+     - 0 router markers, DRC passes
+     - 19,586
+     - r06_full_pass.rst
 
-Setup slack is at SS and hold at FF, with ideal clocks up to run 03, the built tree from run 04, and sign-off's extraction over all modes and corners in run 05 (its worst hold is shift at SS), 5% derates, 10% on the macros and the specification's uncertainties. Area is cell and macro area, from the placed cells without taps, fill and decap in run 05. Run 01b was made from the RTL of commit 34d49f4 with ``SLOTS`` set to 11 in a copy of the package.
+Hold buffers are those that repair inserts right after the tree, a measure of the tree's balance. Setup slack is at SS and hold at FF, with ideal clocks up to run 03, the built tree from run 04, and sign-off's extraction over all modes and corners in run 05 (its worst hold is shift at SS), 5% derates, 10% on the macros and the specification's uncertainties. Area is cell and macro area, from the placed cells without taps, fill and decap in run 05. Run 01b was made from the RTL of commit 34d49f4 with ``SLOTS`` set to 11 in a copy of the package.
