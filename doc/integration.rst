@@ -1,34 +1,67 @@
 Skien-SRR integration
 =====================
 
-Skien-SRR is a hard block of about 242 x 162 um in ASAP7. It sits between the queue engine, which abuts its west edge, and the storage backend, which lies across the die from its east edge. The ports, registers, resets and ordering rules are those of the Skien-SRR interface document, and the floorplan, power grid and budgets are derived in the Skien-SRR design document. This note gives what the chip top must provide and what it receives.
+Skien-SRR is a flat hard block in ASAP7 with ten SRAM macros, full scan, BIST and an IEEE 1149.1 TAP. It sits between the queue engine, which abuts its west edge, and the storage backend, which lies across the die from its east edge. The ports, registers, resets and ordering rules are those of the Skien-SRR interface document, and the floorplan, power grid and budgets are derived in the Skien-SRR design document. This note gives what the chip top must provide and what it receives.
 
-Placement and pins
-------------------
+The outline is 1.5 times as wide as it is high. Run 05c is 243 x 162 um, and the specification's outline goal is at most 38,882 um2. The hand-off LEF of each run gives its size and pin positions, and the positions below are those of run 05c.
+
+Pins
+----
+
+Every signal pin lies on the west, east or south edge. The north edge holds the macro row and has no pins.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
-     - Ports
+     - Ports, from north or from west
+     - Pins
+     - Layer
+     - Span in run 05c
      - Neighbour
      - Budget outside the block
-   * - west, below the macro row
+   * - west
      - command, fill, punt
+     - 390
+     - M4
+     - y from 3.2 to 73.6 um, below the macro row
      - queue engine and firmware path
      - 470 ps
-   * - east, below the context memory
-     - sub-read, sub-read completion, read completion
+   * - east
+     - sub-read completion, read completion, sub-read
+     - 198
+     - M4
+     - y from 3.2 to 106.0 um, below the context memory
      - storage backend
      - 640 ps
+   * - south, west of ``clk``
+     - APB
+     - 84
+     - M5
+     - x from 6.2 to 117.5 um
+     - APB fabric
+     - 4.5 ns (45% of 10 ns)
    * - south
-     - ``clk``, ``rst_n``, APB, TAP, scan
-     - clock and reset sources, APB fabric, test access
-     - 45% of the port's own clock period
+     - ``clk``
+     - 1
+     - M5
+     - x = 121.5 um, the middle of the edge
+     - clock source
+     -
+   * - south, east of ``clk``
+     - ``rst_n``, scan, TAP
+     - 41
+     - M5
+     - x from 125.5 to 236.8 um
+     - reset source, test access
+     - scan 530 ps (45% of 1.176 ns), 4.5 ns in ``shift``, TAP 18 ns (45% of 40 ns)
 
-The budgets are the specification's input and output delays, which the logic outside the block must meet. Every port is timed with a ``BUFx4_ASAP7_75t_L`` driver and a load of 5 fF. The outline is fixed from measured area at the first full pass, and the hand-off LEF gives the final size and pin positions.
+The budgets are the specification's input and output delays, which the logic outside the block must meet. They count from the mean clock arrival at the block's port registers, not from the clock pin. That arrival follows the ``clk`` pin by 369 ps at SS and 214 ps at FF in run 05c (the project's clock check), and the timing models carry it. ``jtag_tdo`` and ``jtag_tdo_en`` change on the falling edge of ``jtag_tck``. Every port is timed with a ``BUFx4_ASAP7_75t_L`` driver and a load of 5 fF. ``rst_n``, ``apb_presetn`` and ``jtag_trst_n`` are asynchronous and have no input budget.
 
-The north-east corner holds a keep-out of 25 x 25 um for the chip's process and thermal monitor. The block places no cells, rows or metal on M1 to M7 there, so the monitor and its wiring can use those layers and reach the corner from the north and east. The block's M8 and M9 supply mesh continues over the keep-out, and the monitor must leave those layers free.
+Keep-out
+--------
+
+The north-east corner of the die holds a keep-out of 25 x 25 um for the chip's process and thermal monitor (x from 218 to 243 um and y from 137 to 162 um in run 05c). The block places no cells, rows or metal on M1 to M7 there, and the LEF leaves those layers open over it, so the monitor and its wiring can reach the corner from the north and the east. The block's M8 and M9 supply mesh continues over the keep-out, and the monitor must leave those layers free. Everywhere else the LEF obstructs M1 to M9, so nothing of the chip routes across the block.
 
 Clocks
 ------
@@ -37,59 +70,98 @@ Clocks
    :header-rows: 1
 
    * - Clock
-     - Frequency
+     - ``func`` and ``bist``
+     - ``capture``
+     - ``shift``
      - Source in the chip
-     - In scan test
    * - ``clk``
+     - 850 MHz (1.176 ns)
      - 850 MHz
-     - the DPU core clock
-     - 100 MHz shift clock in ``shift``, 850 MHz in ``capture``
+     - 100 MHz
+     - DPU core clock, tester in scan test
    * - ``apb_pclk``
      - 100 MHz
-     - the APB fabric clock
-     - 100 MHz shift clock, in phase with ``clk``
+     - 100 MHz
+     - 100 MHz, in phase with ``clk``
+     - APB fabric clock
    * - ``jtag_tck``
      - 25 MHz
-     - the chip's test access port
      - 25 MHz
+     - 25 MHz
+     - chip test access port
 
-The block treats the three clocks as asynchronous to each other even when the chip derives them from one source. In ``shift``, ``clk`` and ``apb_pclk`` must come from one tester waveform in phase, because chains cross between the two domains through lockup latches. No port of the block uses a divided clock.
+The three clocks are asynchronous to each other in ``func``, ``bist`` and ``capture``, even where the chip derives them from one source. The block crosses between them through two-flop synchronizers and request and acknowledge handshakes, and its constraints bound each crossing path to one ``clk`` period without a hold check. In ``shift``, ``clk`` and ``apb_pclk`` must come from one tester waveform in phase, because chains cross between the two domains through lockup latches. Every clock has a setup uncertainty of 35 ps and a hold uncertainty of 8 ps. No port of the block uses a divided clock.
 
-Resets
-------
+Resets and power-up
+-------------------
 
-Each reset can be asserted at any time and in any order. The minimum lengths and what each reset clears are given in the interface. The neighbours must keep these rules:
+Each reset can be asserted at any time and in any order, with the minimum lengths given in the interface. At power-up one order must be kept: ``rst_n`` must stay asserted for at least 48 ``clk`` cycles after ``apb_presetn`` is first asserted. The APB side's reset takes effect up to three ``apb_pclk`` cycles after ``apb_presetn`` falls, and until then its power-up state can hold a request that a ``clk`` domain already out of reset would serve. ``clk`` and ``apb_pclk`` must run during both resets, because both are synchronized to their clocks. Later resets need no order, except when the part leaves scan test, whose flops hold pattern data as at power-up.
+
+The neighbours must also keep these rules:
 
 * The storage backend must be reset together with ``rst_n`` and abandon every sub-read that it holds, because context numbers are reused after the reset and a late completion cannot be told from a new one.
 * The queue engine abandons every command outstanding at an ``rst_n``. Such commands get no read completion, including those accepted in the cycles before the reset takes effect.
 * After ``rst_n`` ends, ``cmd_ready`` and ``fill_ready`` stay low for the 256 cycles of the tag sweep, and the window table is empty afterwards.
 * ``jtag_tms`` must be high while ``jtag_trst_n`` rises.
 
-In scan test ``scan_mode`` bypasses the reset synchronizers to their ports, and the tester holds the resets steady through shift and capture.
+In scan test ``scan_mode`` bypasses the reset synchronizers to their ports, and the tester holds the resets steady through shift and capture. In functional use ``scan_mode`` and ``scan_en`` are tied low.
 
 Firmware
 --------
 
 * Firmware must take every punt without waiting for any command or fill to be accepted, and must have room for the 64 commands that the block can hold unresolved. Otherwise punts and reissued commands can wait for each other forever.
-* A window table emptied by ``rst_n`` or by BIST must be refilled before its windows hit again. Every command until then is punted.
-* A BIST start holds ``cmd_ready`` low until every outstanding command has completed and the run has ended, about 5,400 cycles (6.3 us) after that. BIST is therefore started only when the queue engine can be held for that long.
-* The IDCODE manufacturer field is 0x000 in the block and is assigned by the chip top.
+* Firmware refills the window on every punt instead of relying on its own copy of the table, because ``rst_n`` and a BIST run started from the TAP empty the table without its knowledge. Every command to an empty window is punted.
+* A reissued command is a new command with the same host tag, so the queue engine receives one read completion for the punt and one for the reissue.
+* A fill takes nine beats. A command accepted after the cycle in which the last beat was accepted sees the new entry.
+* A BIST start holds ``cmd_ready`` low until every outstanding command has completed and the run has ended. A run takes 5,376 ``clk`` cycles of operations, and the testbench measures at most 5,451 cycles (6.4 us) from the ``BIST_CONTROL`` write until the end is seen through APB. BIST is therefore started only when the queue engine can be held for that long.
+* The IDCODE manufacturer field is 0x000 in the block and is left for the chip top to assign.
 
 Power and bumps
 ---------------
 
-The IR analysis of the block assumes this bump map:
+The IR analysis of the block assumes this bump map, which ``flow/bumps.tcl`` turns into the feed points of ``signoff/skien_srr.bumps.toml`` from each run's power grid:
 
-* VDD bumps on a 50 um grid, with a bump at the block's lower-left corner.
-* VSS bumps on a 50 um grid of their own, offset from the VDD grid by 25 um in x and in y.
-* Each bump feeds the block's M9 straps over its whole pad footprint.
+* VDD bumps on a 50 um grid with a bump at the die's lower-left corner, at (50i, 50j) um.
+* VSS bumps on a 50 um grid of their own, offset from the VDD grid by 25 um in x and y, at (25 + 50i, 25 + 50j) um.
+* Every grid point inside the die holds a bump, and each bump feeds the M9 straps under its 16 um pad at points 4 um apart.
 
-If the chip's bump map differs in pitch, offset or position, the IR analysis must be repeated with the chip's map. The block takes the whole limit of 3% of 0.63 V (18.9 mV) on each rail unless the chip top allots it a smaller share, in which case the analysis is repeated against that share. Each macro is taken at 2.5 mW, so the block's IR figures are estimates.
+On the run 05c outline this gives 20 VDD bumps (x of 0 to 200 um, y of 0 to 150 um) and 15 VSS bumps (x of 25 to 225 um, y of 25 to 125 um), with 221 and 225 feed points. If the chip's bump map differs in pitch, offset or position, the IR analysis must be repeated with the chip's map.
+
+The specification's limit is 3% of 0.63 V (18.9 mV) on each rail at 1.25 times the worse of the sustained workload and BIST on all macros, and in scan shift at the same factor. Static drop is proportional to the load, so this is 2.4% (15.1 mV) at the load itself. The block's analysis counts the drop from its own bumps down to the cells and takes the whole limit. In a chip hierarchy the drops of the levels add, so where the chip feeds the block through its own grid or shares its bumps, the chip top must allot the block a share of its limit, and the block's analysis is repeated against that share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Worst drop
+     - Source
+   * - sustained workload
+     - 15.87 mV (2.52%) at the load, 19.8 mV at 1.25 times
+     - run 05c, ``signoff`` IR check, over the limit and pending
+   * - BIST on all ten macros
+     - 14.32 mV (2.27%) at 1.25 times
+     - run 05c, project's IR check, activity estimated
+   * - scan shift
+     - 1.53 mV (0.24%) at 1.25 times
+     - run 05c, project's IR check, activity estimated
+
+The workload drop of run 05c already exceeds the whole limit, so the block has no share to give up until the grid is strengthened. The project's IR check uses the platform's layer resistances, which are lower than the kit's that sign-off uses, so its figures are optimistic (it reads 10.50 mV at 1.25 times the workload where sign-off reads 19.8 mV). The sustained workload draws 45.0 mW at SS by sign-off's power analysis of run 05c, of which the macros draw 26.7 mW.
+
+Estimates
+---------
+
+The macro Liberty views are characterized at the typical corner alone (0.7 V, 25 C) and are read for both sign-off corners with a derate of 10%. Every figure that rests on them is an estimate:
+
+* the arcs through the macros in the hand-off timing models, and every setup, hold and clock figure at the macro pins
+* the macro power, which the project's IR check takes as the requirements' 2.5 mW a macro and sign-off's power analysis takes from the typical views
+* every IR drop and power figure above
+
+The pin positions, budgets, bump map, chain data and BIST cycle counts do not rest on the macro views.
 
 Hand-off views
 --------------
 
-``make views`` builds every view from a clean checkout into ``build/views/``. Each file is named after the top, ``skien_srr``, with the corner or mode added where there is one.
+``make views`` builds every view from a clean checkout into ``build/views/``. Each file is named after the top, ``skien_srr``, with the corner or mode added where there is one. The views of run 05c were built by ``make views-only`` from its final database.
 
 .. list-table::
    :header-rows: 1
@@ -102,10 +174,10 @@ Hand-off views
      -
    * - abstract
      - ``skien_srr.lef``
-     - outline, pins, keep-out and obstructions on M1 to M7
+     - outline, pins, and obstructions on M1 to M9 except M1 to M7 over the keep-out
    * - timing model
      - ``skien_srr_ss.lib``, ``skien_srr_tt.lib``, ``skien_srr_ff.lib``
-     - arcs through the macros rest on typical-only views and are estimates
+     - written from ``func`` one corner a session, with ``scan_en`` free and without port drivers or loads; arcs through the macros are estimates, and the derates are not in the arcs
    * - netlist
      - ``skien_srr.v``
      - final netlist with scan stitched, without taps, fillers and decaps
@@ -120,7 +192,38 @@ Hand-off views
      - one file per mode
    * - scan chain order
      - ``skien_srr_chains.txt``
-     - the 16 chains in shift order with their lockup latches
-   * - TAP and BIST description
+     - the 16 chains in shift order with their lockup latches and the polarity of every element
+   * - test program description
      - ``skien_srr_test.txt``
-     - instruction codes, register lengths, the BIST data register and the start and poll sequence for the test program
+     - the Skien-SRR test program followed by the Registers, BIST, Test access port, Scan and Resets sections of the interface
+
+``make views-check`` reads the views as the chip top will. It times every mode at SS, TT and FF from the netlist, the SPEF and each mode's SDC and compares the slacks with sign-off's on the same database, places each corner's model with the abstract in a top of its own and compares its port slacks with the flat netlist's, shifts the 16 chains from the delivered chain file and netlist, and runs BIST through APB and the TAP on the delivered netlist. On run 05c the slacks agreed within 0.2 ps at SS and FF and 1.3 ps at TT, and the models' port slacks within 2.3 ps without derates.
+
+Two points matter at the chip top. The models leave the 5% derates out of their arcs and keep only the latest clock-to-output delay, so with derates on they read up to 44 ps of setup and 30 ps of hold better than flat timing at the ports (SS, run 05c). The block's paths to its ports should therefore be signed off flat, or that margin kept. In shift mode, OpenSTA leaves every register behind a clock gate untimed when the gate's Liberty arcs carry their enable conditions, because the enable is held by case analysis. The views' checks read a run-time copy of the SEQ Liberty without those conditions (``VIEWS_LIBERTY``), as sign-off does, and the chip top's shift timing needs the same.
+
+Pins without timing arcs
+------------------------
+
+The timing models give an arc to every port that reaches logic. ``scan_en`` has setup and hold arcs to ``clk`` and ``apb_pclk``, which the chip top needs to time the change from shift to capture, although every mode holds it by case analysis. ``VDD`` and ``VSS`` are power and ground pins. The ports below have no arc, because no path can use one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Reason
+   * - ``cmd_data[127:105]``
+     - input
+     - reserved field of the command word, which the block ignores
+   * - ``subcpl_data[11:6]``, ``subcpl_data[31:13]``
+     - input
+     - the informational run index and the reserved field of the sub-read completion, which the block ignores
+   * - ``apb_pwdata[30:10]``
+     - input
+     - write data bits that no register holds
+   * - ``sub_data[127:123]``, ``punt_data[127:113]``, ``cpl_data[31:25]``
+     - output
+     - reserved fields of the sub-read, punt and read completion words, driven low by tie cells
+   * - ``scan_mode``
+     - input
+     - set by the tester before a test and held there, so every mode fixes it by case analysis
