@@ -189,9 +189,9 @@ Clock tree
 
 Each clock has one tree of LVT buffers up to ``BUFx12_ASAP7_75t_L``, routed on M4 to M7 and estimated with the RC of M5, which has 19 ohm/um against the platform's default of 51. The builder's own sink clustering is used, because clusters of 20 sinks within 30 um gave more than twice the spread at the ungated registers (run 04).
 
-The tree builder balances the 24 clock gates against the ungated registers only coarsely. After the tree, the flow measures the mean SS arrival of each gate's branch against the mean of all ``clk`` registers. A branch more than 12 ps early gets ``BUFx4`` repeaters ahead of its gate, and a branch more than 12 ps late has its gate moved up one level of the tree, in two rounds.
+The tree builder balances the 24 clock gates against the ungated registers only coarsely, and the port budgets and the port-register skew limit (58.8 ps, 5% of the period) both count from the mean arrival of all ``clk`` registers. After the tree, the flow finds the port registers by query (the fan-out of the data inputs and the fan-in of the outputs, 681 registers) and treats each gate's branch, and the deepest buffer above all ungated registers, as a branch root. Each branch is centred on the mean SS arrival of all ``clk`` registers, measured at its port registers where they are at least half of its registers and at all of them otherwise. A branch more than 12 ps early gets ``BUFx4`` repeaters ahead of its root, and a late one has its root moved up one level of the tree, but never onto a clock gate's output, which is too weak to carry more load. A second pass moves a leaf buffer whose port registers all lie more than 25 ps late up one level, or gives a leaf whose port registers lie early a repeater.
 
-The macro clock pins lie at the north ends of the macros, 85 um or more from any register. They are taken off the clock before the tree, so that the builder does not give the macros a tree of their own. Afterwards each macro gets a ``BUFx12`` halfway between its pin and a net of the ungated register tree, chosen by timing trials so that the pin arrives 40 ps before the mean of the ungated registers at SS. The macros stand early because every macro input needs about 50 ps of hold and comes straight from a wrapper register, while the read paths gain the same margin.
+The macro clock pins lie at the north ends of the macros, 85 um or more from any register. They are taken off the clock before the tree, so that the builder does not give the macros a tree of their own. Afterwards each macro is fed through two ``BUFx12``, one beside a net of the register tree and one at the cell site nearest its pin, so that the tree sees a short stub and the long wire drives only a buffer input. The tree net is chosen by timing trials so that the pin arrives 20 ps before the port registers' mean at SS. The macros stand early because every macro input needs about 50 ps of hold and comes straight from a wrapper register, while the read paths gain the same margin. The project's clock check holds each macro pin within 50 ps of that mean after routing.
 
 The SDC is read again once the tree is built, with ``clock_tree_built`` set, so that clocks propagate and the port budgets count from the tree's mean arrival at each corner. Timing is then repaired at SS and FF together, with a hold margin of 15 ps after the tree and 10 ps after global routing.
 
@@ -244,7 +244,7 @@ Scan
 
 The design has full scan with 16 chains, from ``scan_in[k]`` to ``scan_out[k]``, stitched in placement order after global placement. At the estimate of about 10,000 scan flops a chain holds about 625 flops, so the limit of 2% allows the longest and the shortest chain to differ by 12 flops. One load then takes 625 shift cycles, or 6.25 us at 10 ns. The macro row and the keep-out break the placement order, and the stitching balances the chains across them.
 
-A lockup latch (``DLLx1_ASAP7_75t_R``) is placed wherever a chain passes between ``clk`` and ``apb_pclk`` or between skew groups. Each clock gate's branch is a skew group, and so is each clock's ungated part. Within a chain's strip the flops of one group are stitched together, which gave 112 lockup latches and took the hold buffers after the tree from 9,029 to 5,553 (run 04). The TAP (controller, instruction register and data registers, all on ``jtag_tck``), the reset synchronizers and the lockup latches stay off the chains, because the TAP and the synchronizers keep control of test access during scan. The macros are tested by BIST. The clock gates have their test enable on ``scan_en``, so every gate is open in shift.
+A lockup latch (``DLLx1_ASAP7_75t_R``) is placed wherever a chain passes between ``clk`` and ``apb_pclk`` or between skew groups. Each clock gate's branch is a skew group, and so is each clock's ungated part. Within a chain's strip the flops of one group are stitched together, which gave 112 lockup latches and took the hold buffers after the tree from 9,029 to 5,553 (run 04). The TAP (controller, instruction register and data registers on ``jtag_tck``, and its 14 start and status flops on ``clk``), the reset synchronizers and the lockup latches stay off the chains, because the TAP and the synchronizers keep control of test access during scan. The macros are tested by BIST. The clock gates have their test enable on ``scan_en``, so every gate is open in shift.
 
 BIST
 ~~~~
@@ -259,7 +259,7 @@ The engine runs March C- with a solid and then a checkerboard background on ever
      - Context memory (64 words)
    * - two backgrounds of March C-
      - 5,120 cycles
-     - 1,280 cycles
+     - 1,280 of the same 5,120 cycles (addresses 0 to 63 of the sweep)
    * - final clear of the tag words
      - 256 cycles
      -
@@ -280,34 +280,52 @@ Floorplan
 Outline
 ~~~~~~~
 
-The core is 1.5 times as wide as it is high. Its size follows from the areas below at 54% utilization of the core less the keep-out, with the macros counted as placed area.
+The die is 1.5 times as wide as it is high, and its size follows from the area measured after routing at RTL freeze (run 05c) at 54% utilization of the core less the keep-out. The macros and the tap cells count as placed area, while fill and decap cells do not.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Area (um2)
-   * - standard cells, estimate
-     - 9,000
-   * - eight ``fakeram_256x128`` (8 x 16.72 x 84)
-     - 11,235.8
-   * - ``fakeram7_256x32`` (8.36 x 42)
-     - 351.1
-   * - ``fakeregfile_64x64`` (8.36 x 28)
-     - 234.1
-   * - core less keep-out, 20,821 / 0.54
-     - 38,557
-   * - core, with the keep-out of 25 x 25 um
-     - 39,182
+   * - standard cells and taps after routing, run 05c
+     - 7,908
+   * - eight ``fakeram_256x128``, ``fakeram7_256x32`` and ``fakeregfile_64x64``
+     - 11,821
+   * - placed area
+     - 19,729
+   * - core less keep-out at 54%, 19,729 / 0.54
+     - 36,535
 
-The standard-cell estimate counts about 10,000 scan flops at 0.36 um2 (``SDFHx1``) and 40,000 other cells at 0.09 um2, together 7,200 um2, with hold buffers at the macro inputs and the 8 to 24% that placement, the clock tree and repair add. A core of 39,182 um2 at 1.5 to 1 is 242.4 x 161.6 um, rounded to 242 x 162 um (39,204 um2, 54.0%). The outline is fixed from the measured area at the first full pass.
+The core lies 2.16 um inside the die on every side, and the keep-out takes (25 - 2.16)^2 = 521.7 um2 of it. With a die of 1.5 H by H, (1.5 H - 4.32)(H - 4.32) - 521.7 = 36,535 gives H = 160.77 um, which is 241.2 x 160.8 um or 38,771 um2. The height must be a whole number of rows (0.27 um) and the width a whole number of sites (0.054 um) at exactly 1.5 times the height, so the height lies on a 0.54 um grid. Of the heights on that grid, 160.92 um gives the utilization nearest 54%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Die (um)
+     - Area (um2)
+     - Core less keep-out (um2)
+     - Utilization at run 05c's area
+   * - 240.57 x 160.38
+     - 38,583
+     - 36,347
+     - 54.3%
+   * - 241.38 x 160.92
+     - 38,843
+     - 36,602
+     - 53.9%
+   * - 242.19 x 161.46
+     - 39,104
+     - 36,857
+     - 53.5%
+
+The die is therefore 241.38 x 160.92 um (38,843 um2), within the outline of 38,882 um2 that the specification fixes at RTL freeze. The macros stand on a 2.16 um grid in y, where the row edges (0.27 um) meet the M4 tracks of the macros' pins (0.048 um). The macro row's top edge lies 1.32 um below the core's top edge, which is too little for a row beside the halo.
 
 A keep-out of 25 x 25 um at the north-east corner holds the chip's process and thermal monitor. It has no cells, no rows and no block metal on M1 to M7. The M8 and M9 supply mesh continues over it.
 
 Macro row
 ~~~~~~~~~
 
-The eight 256x128 macros stand in one row along the north edge, west of the keep-out, from y = 78 um to the top. Each macro has all its signal pins on M4 along one side, the west side in R0, and obstructs M1 to M4 only. The two macros of a pair stand in MY and R0 so that their pins face a shared channel, and pairs stand back to back.
+The eight 256x128 macros stand in one row along the north edge, west of the keep-out, from y = 73.4 to 157.4 um. Each macro has all its signal pins on M4 along one side, the west side in R0, and obstructs M1 to M4 only. The two macros of a pair stand in MY and R0 so that their pins face a shared channel, and pairs stand back to back.
 
 .. list-table::
    :header-rows: 1
@@ -365,7 +383,7 @@ The eight 256x128 macros stand in one row along the north edge, west of the keep
 
 The channel width follows from the pins. A 256x128 macro has 266 signal pins (128 read data, 128 write data, 8 address, write enable, chip enable and clock) on M4 at a pitch of 0.288 um, six M4 tracks. The two macros of a pair put 532 nets into their channel, and all of them run south to the channel mouth. Their pins stand at the same heights, so each macro's pins turn onto vertical tracks in its own half of the channel. M3 (0.036 um), M5 (0.048 um) and M7 (0.064 um) give 27.8, 20.8 and 15.6 tracks per um, 64.2 in all. With 30% kept for the M5 straps, vias and pin access, 532 nets need 532 / (0.7 x 64.2) = 11.8 um, and the channel is 12 um wide. The tag macro's 75 signal pins need 1.7 um by the same rule, and its channel is about 2 um. The row is then 8.36 + 2 + 4 x (2 x 16.72 + 12) = 192.1 um long, which leaves 24.9 um of the 217 um west of the keep-out for halos.
 
-The read data leaves at the bottom of each pin edge (the lowest 37 um) and is captured at the channel mouths. The context memory stands in R0 against the east edge directly below the keep-out (x from 233.6 to 242 um, y from 109 to 137 um), with its pins facing west towards the scoreboard.
+The read data leaves at the bottom of each pin edge (the lowest 37 um) and is captured at the channel mouths. The context memory stands in R0 against the east edge directly below the keep-out (x from 230.7 to 239.0 um, y from 105.8 to 133.8 um), with its pins facing west towards the scoreboard.
 
 Below the row the logic flows from west to east. The intake and tag compare lie by the west pins, the resolver and compaction network under the bitmap pairs, the extent adders and serializer under the eastern extent pair, and the scoreboard by the east pins. The register file, BIST engine and TAP lie along the south edge by their pins. The 1,024 bits of bitmap and extent data that fan into the compaction network and the extent adders are the block's worst congestion.
 
@@ -383,17 +401,17 @@ Pins
    * - west
      - command, fill, punt
      - 390
-     - below the macro row, y from 0 to 78 um, on M4
-     - 0.20 um
+     - below the macro row, y from 3 to 71 um, on M4
+     - 0.18 um
    * - east
      - sub-read, sub-read completion, read completion
      - 198
-     - below the context memory, y from 0 to 109 um, on M4
-     - 0.55 um
+     - below the context memory, y from 3 to 104 um, on M4
+     - 0.51 um
    * - south
      - ``clk``, ``rst_n``, APB, TAP, scan
      - 126
-     - the whole edge on M5, ``clk`` at the middle (x = 121 um)
+     - the whole edge on M5, ``clk`` at the middle (x = 120.7 um)
      - 1.9 um
 
 Signals route on M1 to M7, and M8 and M9 carry supply only. Because the macros obstruct M1 to M4 alone, M5 to M7 are free for routing over them.
@@ -401,7 +419,7 @@ Signals route on M1 to M7, and M8 and M9 carry supply only. Because the macros o
 Power grid
 ----------
 
-Followpins on M1 and M2 feed the cell rows. Straps on M5 and M6 cross the core and the macros every 5.4 um, where M5 meets the macros' supply stripes on M4. M7 straps every 10.8 um carry the current from M8 down. A mesh on M8 and M9 takes the bumps, with straps at the layers' maximum width of 2 um on a 6 um pitch, so each rail covers a third of both layers. Each rail's bumps stand on a 50 um grid of their own, and the VSS grid is offset from the VDD grid by 25 um in x and y, so no point of the core is more than 35.4 um from a bump of either rail. The core holds about 39,204 / 2,500 = 15.7 bumps of each rail. Each bump feeds the M9 straps under its whole pad footprint, not a single point.
+Followpins on M1 and M2 feed the cell rows. Straps on M5 and M6 cross the core and the macros every 5.4 um. Over each macro, M5 straps of 0.216 um every 1.08 um meet the macro's supply stripes on M4 and join the M6 straps, because the two core straps that crossed the context memory carried 11.0 of its 15.87 mV of drop in run 05c. M7 straps every 10.8 um carry the current from M8 down. A mesh on M8 and M9 takes the bumps, with straps at the layers' maximum width of 2 um on a 6 um pitch, so each rail covers a third of both layers. Each rail's bumps stand on a 50 um grid of their own, and the VSS grid is offset from the VDD grid by 25 um in x and y, so no point of the core is more than 35.4 um from a bump of either rail. The core holds about 39,204 / 2,500 = 15.7 bumps of each rail. Each bump feeds the M9 straps under its whole pad footprint, not a single point.
 
 The limit is 3% of 0.63 V, 18.9 mV, on each rail at the SS corner. It must hold at 1.25 times the worse of two loads, the sustained read workload and BIST on all macros at once, and also in scan shift at the same factor. Static drop is proportional to the load, so the limit equals 15.1 mV (2.4%) at the load itself.
 
@@ -409,19 +427,21 @@ The limit is 3% of 0.63 V, 18.9 mV, on each rail at the SS corner. It must hold 
    :header-rows: 1
 
    * - Load
+     - Activity
      - Macros
-     - Logic
    * - sustained workload
-     - ten at full rate, 10 x 2.5 mW = 25 mW
-     - from the activity of the workload run
+     - the workload run of the testbench (``+test=workload``) on the final netlist at 850 MHz
+     - all ten at full rate: nine read in every cycle, and the context memory written and read once per command
    * - BIST on all macros
-     - ten at full rate, 25 mW
-     - from the activity of a BIST run
+     - the first march of the ``bist_apb`` run, on all ten macros from an idle block, in the bist mode (4,174 to 10,496 ns, 5,376 cycles)
+     - all ten at full rate, one access in every cycle
    * - scan shift
-     - ten at most at 100 MHz, 10 x 0.29 mW = 2.9 mW (estimate)
-     - from the activity of the shift simulation
+     - 0.5 on every net at the 100 MHz shift clock, which bounds the shifting flops and the logic behind them (estimate)
+     - each taken as accessed in every shift cycle, 100 / 850 of full rate
 
-In the workload, nine macros are read in every cycle and the context memory is written and read once per command, so both loads carry all ten macros. The macros alone draw 1.25 x 25 mW / 0.63 V = 49.6 mA on each rail, about 3.2 mA per bump. The macro power is the requirements' figure of 2.5 mW, which stands in for the typical-only views, so every IR figure of this block is an estimate. The sign-off ``ir`` check covers the workload, and the project's IR script covers BIST and scan shift.
+The specification's 2.5 mW is the power of one macro at full rate. The macros' Liberty views give a power of their own from the same simulated accesses: in the workload of run 05c, 2.44 to 2.46 mW for each single-port macro and 4.71 mW for the two-port context memory, 26.7 mW for the ten or 2.67 mW each on average. Both figures describe the same current, so they are never added. Each macro is taken at the greater of its Liberty power at the load's activity and 2.5 mW scaled by its access rate in the load. The single-port macros thus carry 2.5 mW each at full rate, and the context memory keeps its 4.71 mW, which counts both of its ports, so the ten draw 27.2 mW in the workload and in BIST. In scan shift each macro carries at least 2.5 x 100 / 850 = 0.29 mW. The project's IR script applies this rule to every macro. Both sign-off configurations, the workload's and BIST's, add 0.06 mW to the Liberty power of each single-port macro (``power.macro_mw``) to apply it. The macro views are typical-only, so every IR figure of this block is an estimate.
+
+The macros alone draw 1.25 x 27.2 mW / 0.63 V = 54 mA on each rail, about 3.4 mA per bump. Sign-off's ``ir`` check judges the workload, and a second configuration, ``signoff/skien_srr_bist_ir.toml``, judges BIST against the same limits on the march's window. The project's IR script covers scan shift and repeats the other two loads at 1.25 times.
 
 Timing budgets
 --------------
@@ -530,3 +550,16 @@ Size
      - run 01
 
 ``SLOTS`` is 11. The placed count excludes the 3,956 tap cells. The standard-cell areas are the placed design's cell area less the 11,821 um2 of the macros.
+
+Releases
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - State
+   * - 1.0
+     - not made
+     - run 06b's databases were lost with its machine; the release is built from a rebuild

@@ -4,47 +4,57 @@ Skien-SRR is the snapshot-chain read resolver of a block-storage DPU. It takes 1
 
 ![routed layout](runs/skien_srr_routed.png)
 
-The picture is the routed design of run 05 (243 x 162 um): the macro row along the north edge, the keep-out at the north-east corner and the context memory below it.
+The picture is the routed design of run 06b (241.38 x 160.92 um): the macro row along the north edge, the keep-out at the north-east corner and the context memory below it.
 
 ## Status
 
-The RTL is frozen (see below). The level has been taken from a clean checkout through synthesis, scan, clock tree, routing, an ECO stage, fill and GDS, and the full `signoff run` has been made on it. The design is not signed off: the last run ended in SIGNOFF OPEN, with 26 checks passed and clocks and electrical failing only under their pending rows, and the project's own clock and IR checks list misses too. Every miss stands in `signoff/pending` with its figure. The design is flat, so the requirements' rules for a hierarchy (flat timing across levels, an IR budget shared between levels) apply with one level. The figures below name the run that gave them. Figures at the macro pins rest on the typical-only SRAM views and are estimates.
+The RTL is frozen (see below). The design is not signed off, for one register's clock slew. Run 06b rebuilt the level on the outline that the specification fixes at RTL freeze (241.38 x 160.92 um) and passed every check of `signoff run` but one: `u_resolver.owner_extent[238]` has 109.2 ps of clock slew at TT against 60 ps, and stands in `signoff/pending`. Every own check passes on that database. The figures below are run 06b's unless another run is named (`runs/r06_full_pass.rst`). The design is flat, so the requirements' rules for a hierarchy (flat timing across levels, an IR budget shared between levels) apply with one level. Figures at the macro pins, macro power and IR drop rest on the typical-only SRAM views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| setup at SS, every mode, extracted | no violation | +3.1 ps | run 05c, `signoff` slack |
-| hold at SS, TT and FF, every mode | no violation | +0.8 ps (shift at SS), +2.3 ps (func at FF) | run 05c |
-| port registers' clock against the mean | within 58.8 ps (5%) | 75.9 ps at SS, 9 of 681 registers over | run 05c, `signoff` clocks, pending |
-| slew | 320 ps | 84 TAP set pins on one tie cell at 0.80 ns | run 05c, `signoff` electrical, pending |
-| DRC, LVS, routing | clean | pass, 0 router markers | run 05c |
-| static IR drop, workload | 3% at 1.25 times the load | 2.52% at the load by `signoff` (3.15% when scaled to 1.25 times); 1.67% at 1.25 times by the own check | run 05c, pending |
-| static IR drop, BIST and scan shift | 3% at 1.25 times | 2.27% and 0.24% (own check, activity estimated) | run 05c |
+| setup at SS, every mode, extracted | no violation | +4.9 ps | run 06b, `signoff` slack |
+| hold at SS, TT and FF, every mode | no violation | +7.9 ps (FF), +17.8 ps (TT), +23.2 ps (SS) | run 06b, `signoff` slack |
+| port registers' clock against the mean | within 58.8 ps (5%) | 39.5 ps at SS, 32.0 at TT, 27.2 at FF, 0 of 683 over | run 06b, `signoff` clocks |
+| clock slew at registers, TT | 60 ps | 109.2 ps at one register in a pin channel, the rest under 52 ps | run 06b, `signoff` clocks, pending |
+| macro clock pins against the port registers' mean | within 50 ps | -31.7 to +3.9 ps at SS, -7.9 to +15.2 ps at FF | run 06b, `make check-clocks` |
+| slew and capacitance | 320 ps, Liberty limits | 301 ps and 12.6 fF worst, no pin over | run 06b, `signoff` electrical |
+| DRC, LVS, routing | clean | pass, 0 router markers | run 06b |
+| outline | at most 38,882 um2 at 1.5 : 1 | 241.38 x 160.92 um, 38,843 um2 | run 06b, `signoff` goals |
+| static IR drop, workload | 2.4% at the load (3% at 1.25 times) | 1.27% VDD, 0.96% VSS by `signoff`; 10.03 mV (1.59%) at 1.25 times by the own check | run 06b |
+| static IR drop, BIST on all ten macros | 2.4% at the load (3% at 1.25 times) | 1.71% VDD, 1.49% VSS by `signoff` in the bist mode; 13.50 mV (2.14%) at 1.25 times by the own check | run 06b, `make ir-bist`, `make check-ir` |
+| static IR drop, scan shift | 3% at 1.25 times | 1.52 mV VDD, 1.37 mV VSS at 1.25 times (own check, activity 0.5 assumed on every net) | run 06b, `make check-ir` |
+| power at the workload | | 45.6 mW (macros 27.2 mW at 2.5 mW each or Liberty's figure if higher) | run 06b, `signoff` power |
 | command rate, sustained workload | at least 0.98 | 1.000 | bench `+test=workload` |
 | sub-read rate, sustained workload | at least 0.98 | 1.000 | bench `+test=workload` |
 | sub-read rate, 17 to 64 runs a command | at least 0.98 | 1.000 | bench `+test=split` |
 | first sub-read after its command | at most 8 cycles | 7 cycles | bench `+test=latency` |
 | BIST of all ten macros | under 20,000 cycles | 5,451 (APB), 6,939 (TAP) | bench `+test=bist_apb`, `+test=bist_tap` |
-| gate-level BIST through the TAP and APB | both pass | pass on the synthesized and the final netlist, 4 starts each | run 05c, `signoff` gatesim |
-| placed cells | about 50,000 | 56,995 (no taps, fill or decap), 7,791 um2 | run 05c |
-| utilization of the core less the keep-out | 54% | 53.2% | run 05c, own check |
-| SLVT share of cells | at most 28% | 3.7% | run 05c, own check |
-| scan chains | 16, lengths within 2%, lockups at every crossing | 16 of 512 to 513 flops (0.19%), 111 lockups; shift simulation passes | run 05c, own checks |
-| control outputs after reset, four-state | never unknown | pass, netlist and RTL | run 05c, `make xcheck` |
-| RTL line and branch coverage | at least 90% | passes (98.3% of lines and 97.3% of branches at commit 4bbf101) | run 05c, `signoff` coverage |
-| mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 control | run 05c, `signoff` mutants |
+| gate-level BIST through the TAP and APB | both pass | pass on the synthesized and the final netlist, 4 starts each | run 06b, `signoff` gatesim |
+| placed cells | about 50,000 | 60,557 with taps, 7,765 um2 of standard cells | run 06b |
+| utilization of the core less the keep-out | 54% | 53.8% | run 06b, `make check-utilization` |
+| SLVT share of cells | at most 28% | 3.75% | run 06b, `make check-vt` |
+| scan chains | 16, lengths within 2%, lockups at every crossing | 16 of 512 to 513 flops (0.19%), 109 crossings with 109 lockups; shift simulation passes | run 06b, own checks |
+| control outputs after reset, four-state | never unknown | pass, netlist and RTL | run 06b, `make xcheck` |
+| RTL line and branch coverage | at least 90% | 98.3% of lines, 97.3% of branches | run 06b, `signoff` coverage |
+| mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 control | run 06b, `signoff` mutants |
+| hold buffers after the tree | | 4,800 (run 05c 5,223) | run 06b |
 
 ## Known gaps
 
-- Port-register clock skew at SS is 75.9 ps against 58.8 ps: the gated branches of the splitter's output words arrive late. The tree stage balances the branches to 377 to 465 ps only.
-- One TIEHIx1 holds the unused asynchronous sets of 125 TAP flops, which gives 0.80 ns of slew. The placement stage lacks `repair_tie_fanout`.
-- IR drop at 1.25 times the workload is 3.15% by sign-off's solver scaled from its 2.52% at the load itself. The own IR check, with the platform's lower layer resistances, reads 1.67%, so it is optimistic and is to take the kit's resistances.
-- The `u_extent_3` macro clock arrives 62.7 ps before the port registers' mean at SS, against the own check's 50 ps.
-- The ECO stage only swaps thresholds. Buffering and sizing on the routed database stop with RSZ-0074, because the routed database keeps no global routes.
-- Hold margins are thin: +0.8 ps in shift at SS and +2.3 ps in func at FF.
-- Four drawn mutants survive. An inverted clock on the SUBREAD_COUNT counter's gate moves each increment half a cycle earlier, which the interface's rule for counter reads (any `clk` cycle within the access) allows. Context 41's allocation bit left set at retire changes no output, because a context's count is nonzero only between its record and its retire. A checkerboard background stuck on for the context memory passes on a fault-free model and shows only on `cpl_data` while `cpl_valid` is low, which the interface leaves free. A BIST enable stuck at 1 on bitmap 3 only runs March C- on that macro while the mask leaves it out, and its pass bit is masked.
+- One register clock pin (`u_resolver.owner_extent[238]`, 25 um into the pin channel between `u_extent_0` and `u_extent_1`) has 109.2 ps of clock slew at TT against 60 ps. A buffer of its own in the ECO stage stopped twice, in `insert_buffer`'s legalizer (SIGFPE) and on the parasitics estimator (EST-0104), and is not in the flow.
+- The ECO stage's detailed routing sweeps the whole block, so it takes about 40 minutes however few nets change, and it also rewired clock nets far from any change in a trial on run 05c.
+- Setup and hold margins are thin: +4.9 ps of setup at SS and +7.9 ps of hold at FF.
+- The timing models leave the 5% derates out of their arcs, so the chip top should time the block's port paths flat (integration notes).
+- Four drawn mutants survive, and none of them shows at the ports as the interface specifies them. A port trace of all 11 bench runs with each survivor was compared cycle by cycle with the trace without it.
+  - 10, clock inverted at `u_regfile.g_counter[1].u_gate`: SUBREAD_COUNT counts each sub-read half a cycle early, so a read can return the next `clk` cycle's count, which the interface's rule for counter reads (a value from any `clk` cycle within the access) allows.
+  - 15, `u_scoreboard.retire_select[41]` stuck at 0 for `allocated`: context 41's allocation bit is read only together with its outstanding count, which is zero from its retire until its next record, so the bit left set changes no output.
+  - 24, `u_context.applied_checkerboard` stuck at 1: a fault-free context memory also passes March C- with two checkerboard backgrounds, and the other read data reaches only `cpl_data` while `cpl_valid` is low, which the interface leaves free.
+  - 96, `u_bitmap_3.applied_enable` stuck at 1: bitmap 3 runs March C- while the mask leaves it out and its pass bit is masked, and BIST leaves every tag word invalid, so no command reads the overwritten words before a fill rewrites them.
 - The macro Liberty views are typical-only and are read for both corners, so every figure at the macro pins, and the macro power (2.5 mW each by the requirements), are estimates.
-- The hand-off views were built by `make views-only` from the run 05c database, but nothing in the views themselves was checked beyond what `make views` checks (LEF read-back, model ports, each SDC read alone to the same slacks).
-- CI takes about 35 minutes against an aim of 20, mostly global placement.
+
+## Release 1.0
+
+Release 1.0 has not been made. Run 06b's databases and the commits that built them were lost with the machine that ran them; the flow files were recovered into commits 3e2bcf0 to 528a3df, and the release is to be built from a rebuild of those files from a clean checkout.
 
 ## RTL freeze
 
@@ -72,7 +82,7 @@ The tools needed are the `signoff` command (the project's sign-off), OpenROAD-fl
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement and stitching, `signoff run --early` on the stitched database, and the floorplan and scan checker |
+| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` (6 threads) beside the flow through placement and stitching (8 threads), then `signoff run --early` on the stitched database and the floorplan and scan checker |
 | `make signoff` | the level from a clean checkout to GDS, then `signoff run signoff/skien_srr.toml` and the project's own checks (`scan-sim`, `xcheck`, `checks`); it fails if any of them fails |
 | `make gds` | the flow stages up to `build/pd/6_final.gds`, each redone only when its inputs' content changes |
 | `make views` | the hand-off views in `build/views/` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, one SDC per mode, chain order, test program description) |
