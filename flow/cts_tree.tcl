@@ -283,6 +283,63 @@ for {set round 0} {$round < 2} {incr round} {
   if {$moves == 0} break
 }
 
+# registers on trunk nets
+# The builder leaves a few registers on nets that otherwise feed clock buffers. A trunk net is
+# sized for buffer inputs and spans tens of micrometres, so a register far out on one takes the
+# trunk's slew and its longest wire: in run 06b one such register, 48 um from its driver and 25 um
+# into the pin channel between u_extent_0 and u_extent_1, read 109 ps of clock slew at TT after
+# routing against the 60 ps limit, where every register on a leaf net read under 52 ps. Each
+# register more than 10 um from the driver of a net with two or more clock buffers or gates gets
+# a BUFx4 of its own beside it, so that the long wire carries only a buffer input and the register
+# sits a buffer below the trunk, as its neighbours on leaf nets do.
+proc is_clock_cell {master} {
+  expr {[string match BUF* $master] || [string match ICG* $master] || [string match *INV* $master]}
+}
+set reach_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set reach_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [driver_of $net]
+  if {$driver eq ""} continue
+  set cells 0
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    if {[is_clock_cell $master]} {
+      incr cells
+    } else {
+      lappend registers $iterm
+    }
+  }
+  if {$cells < 2} continue
+  lassign [$driver getLocation] dx dy
+  foreach iterm $registers {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    set distance [expr {(abs($x - $dx) + abs($y - $dy)) / double([$block getDbUnitsPerMicron])}]
+    if {$distance <= 10.0} continue
+    set before [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slew_max]
+    set name clock_reach_[incr reach_count]
+    set buffer [odb::dbInst_create $block $reach_master $name]
+    set leaf [odb::dbNet_create $block ${name}_net]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $leaf
+    $iterm disconnect
+    $iterm connect $leaf
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "%s on trunk net %s, %.1f um from its driver, %.1f ps of clock slew on the estimate: own buffer %s" \
+      [$inst getName] [$net getName] $distance $before $name]
+  }
+}
+puts "registers given a buffer of their own off trunk nets: $reach_count"
+if {$reach_count} {
+  estimate_parasitics -placement
+}
+
 set arrivals [sink_arrivals]
 set target [mean $arrivals]
 set port_arrivals {}
