@@ -172,16 +172,83 @@ puts [exec head -1 $pd/reports/5_3_eco_changes.txt]
 # detailed route of the changed nets
 # Nets that keep their wires are the router's initial routing, which its first three passes leave
 # alone; later passes may still reroute neighbours of a new cell to clear a marker.
-if {[llength $rerouted] > 0} {
-  set category [$block findMarkerCategory DRC]
-  if {$category ne "NULL"} {
-    odb::dbMarkerCategory_destroy $category
+# Such a pass can stop on a pin of a net that kept its wires, with no access point for it
+# (DRT-1231 on u_resolver.owner_extent[277]/SE in run 07, whose cell stands beside no new cell).
+# The router names the pin in the log only, so the stage reads it there, drops the wires of every
+# signal net of that cell and of the cells within 1 um of it, and routes again, at most three
+# times. A pin named twice, or a stop that names no pin, ends the stage.
+proc drop_wires_around {inst_name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "the router named a pin of $inst_name, which is not in the database"
   }
-  detailed_route \
-    -output_drc $pd/reports/5_3_eco_drc.rpt \
-    -output_maze $pd/logs/5_3_eco_maze.log \
-    -drc_report_iter_step 10 \
-    -verbose 1
+  set reach [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $reach}]
+  set y0 [expr {[$box yMin] - $reach}]
+  set x1 [expr {[$box xMax] + $reach}]
+  set y1 [expr {[$box yMax] + $reach}]
+  set nets [dict create]
+  foreach other [$block getInsts] {
+    if {[[$other getMaster] isBlock]} continue
+    set near [$other getBBox]
+    if {[$near xMin] >= $x1 || [$near xMax] <= $x0 || [$near yMin] >= $y1 || [$near yMax] <= $y0} continue
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      dict set nets [$net getName] $net
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  return [dict keys $nets]
+}
+
+set eco_log $pd/logs/5_3_eco.log
+set no_access {}
+if {[llength $rerouted] > 0} {
+  for {set attempt 1} {1} {incr attempt} {
+    set category [$block findMarkerCategory DRC]
+    if {$category ne "NULL"} {
+      odb::dbMarkerCategory_destroy $category
+    }
+    if {![catch {
+      detailed_route \
+        -output_drc $pd/reports/5_3_eco_drc.rpt \
+        -output_maze $pd/logs/5_3_eco_maze.log \
+        -drc_report_iter_step 10 \
+        -verbose 1
+    } message]} break
+    if {![string match *DRT-1231* $message] || $attempt >= 3} {
+      error "eco routing stopped on attempt $attempt: $message"
+    }
+    set stream [open $eco_log]
+    set text [read $stream]
+    close $stream
+    set pins [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} $text]]
+    set fresh {}
+    foreach line $pins {
+      regexp {Pin (\S+) does not have access point} $line -> pin
+      if {$pin ni $no_access} {
+        lappend fresh $pin
+      }
+    }
+    if {![llength $fresh]} {
+      error "eco routing stopped with DRT-1231 and the log names no new pin without an access point"
+    }
+    foreach pin $fresh {
+      lappend no_access $pin
+      set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      set nets [drop_wires_around $inst_name]
+      lappend rerouted {*}$nets
+      puts "attempt $attempt: no access point on $pin; wires of [llength $nets] nets of its cell and its neighbours dropped"
+    }
+  }
   set category [$block findMarkerCategory DRC]
   if {$category eq "NULL"} {
     error "the router recorded no markers"
@@ -190,6 +257,13 @@ if {[llength $rerouted] > 0} {
   if {$markers > 0 || ![design_is_routed]} {
     write_db $pd/5_3_eco_rejected.odb
     error "eco routing left $markers markers or unrouted nets, written to 5_3_eco_rejected.odb"
+  }
+  if {[llength $no_access]} {
+    set report [open $pd/reports/5_3_eco_changes.txt a]
+    foreach pin $no_access {
+      puts $report "no_access $pin"
+    }
+    close $report
   }
 }
 
