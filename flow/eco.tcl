@@ -174,7 +174,7 @@ puts [exec head -1 $pd/reports/5_3_eco_changes.txt]
 # alone; later passes may still reroute neighbours of a new cell to clear a marker.
 # Such a pass can stop on a pin of a net that kept its wires, with no access point for it
 # (DRT-1231 on u_resolver.owner_extent[277]/SE in run 07, whose cell stands beside no new cell).
-# The router names the pin in the log only, so the stage reads it there, drops the wires of every
+# The router names the pin only in its messages, so the stage keeps a copy of them, drops the wires of every
 # signal net of that cell and of the cells within 1 um of it, and routes again, at most three
 # times. A pin named twice, or a stop that names no pin, ends the stage.
 proc drop_wires_around {inst_name} {
@@ -209,7 +209,6 @@ proc drop_wires_around {inst_name} {
   return [dict keys $nets]
 }
 
-set eco_log $pd/logs/5_3_eco.log
 set no_access {}
 if {[llength $rerouted] > 0} {
   for {set attempt 1} {1} {incr attempt} {
@@ -217,19 +216,19 @@ if {[llength $rerouted] > 0} {
     if {$category ne "NULL"} {
       odb::dbMarkerCategory_destroy $category
     }
-    if {![catch {
+    utl::teeStringBegin
+    set stopped [catch {
       detailed_route \
         -output_drc $pd/reports/5_3_eco_drc.rpt \
         -output_maze $pd/logs/5_3_eco_maze.log \
         -drc_report_iter_step 10 \
         -verbose 1
-    } message]} break
+    } message]
+    set text [utl::teeStringEnd]
+    if {!$stopped} break
     if {![string match *DRT-1231* $message] || $attempt >= 3} {
       error "eco routing stopped on attempt $attempt: $message"
     }
-    set stream [open $eco_log]
-    set text [read $stream]
-    close $stream
     set pins [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} $text]]
     set fresh {}
     foreach line $pins {
@@ -239,7 +238,7 @@ if {[llength $rerouted] > 0} {
       }
     }
     if {![llength $fresh]} {
-      error "eco routing stopped with DRT-1231 and the log names no new pin without an access point"
+      error "eco routing stopped with DRT-1231 and its messages name no new pin without an access point"
     }
     foreach pin $fresh {
       lappend no_access $pin
