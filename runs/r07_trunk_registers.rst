@@ -62,7 +62,17 @@ Its detailed routing stopped in the third pass, about 16 minutes in, after 5,629
 
 The cell stands beside no new or resized cell, and none of its nets was among the 3,484 rerouted ones: its scan-enable net (59 pins) had kept its wires. The 1 um neighbour rule, which run 06b's stop on a pin beside a new hold buffer had called for, does not reach it. The stage now catches DRT-1231, takes the pin from the router's messages, drops the wires of every signal net of that cell and of the cells within 1 um of it, and routes again, at most three times (commits 4f23abb and 1cf7ce1). The first try of that change read the pin from the stage's log file, which OpenROAD writes only at exit, found no pin and stopped; the stage now keeps a tee of the router's messages instead.
 
+The rerun of the stage with the tee (run 07c, same database) met the same stop at the same point, after 5,629 and 618 violations::
+
+    attempt 1: no access point on u_resolver.owner_extent\[277\]$_DFF_P_/SE; wires of 49 nets of its cell and its neighbours dropped
+
+The second detailed route in the same session ran 6,360, 1,231, 1,098, 638 and then 618 violations in each of the next 60 passes, and the stage stopped as it should on markers left::
+
+    Error: eco.tcl, 267 eco routing left 618 markers or unrouted nets, written to 5_3_eco_rejected.odb
+
+The marker report (``build/pd/reports/5_3_eco_drc.rpt``, read by type) holds 303 metal spacing, 122 end-of-line keep-out, 103 recheck, 55 short, 22 end-of-line spacing, 12 cut spacing and 1 cut short. The nets named in the first of them are clock nets (``clknet_0_u_intake.r2_clk``, ``u_intake.r1_clk``, ``clknet_0_u_regfile.g_counter[3].counter_clk``) against VDD or VSS, and one macro read-data net against VDD. Clock nets keep their wires in the stage, and 618 is also the count that the first attempt reached before it stopped, so the second attempt may have started from the first one's state rather than from the database; that was not measured.
+
 Open
 ----
 
-The rerun of the ECO stage with the tee, and the final stage and sign-off after it, are not recorded here. Until a run passes the ECO stage, no run 07 database reaches sign-off, and the clock slew that the tree change aims at is measured only on the tree's estimate.
+No run 07 database reached the final stage or sign-off, so the clock slew that the tree change aims at is measured only on the tree's estimate, and the pending row stays. Two next steps follow from this record, and neither was run: the retry in a fresh session (a stage of its own that loads the database written after the wires are dropped), so that no router state carries over; and, for the markers against the supply nets, the clock nets of cells within 1 um of a new cell rerouted too, or every signal wire dropped and the guides kept, which the closing notes of the flow report routed clean in about 20 minutes on another block.

@@ -151,7 +151,7 @@ Runs
    * - 07
      - 1cf7ce1
      - 11
-     - detailed routing; the ECO stage's router stopped on DRT-1231 (twice)
+     - detailed routing; the ECO stage stopped on DRT-1231 twice, and its retry left 618 markers (07c)
      - +6.1 (global routing)
      - 0
      - +10.2 (global routing)

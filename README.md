@@ -8,7 +8,7 @@ The picture is the routed design of run 06b (241.38 x 160.92 um): the macro row 
 
 ## Status
 
-The RTL is frozen (see below). The design is not signed off, for one register's clock slew. Run 06b rebuilt the level on the outline that the specification fixes at RTL freeze (241.38 x 160.92 um) and passed every check of `signoff run` but one: `u_resolver.owner_extent[238]` had 109.2 ps of clock slew at TT against 60 ps, and stands in `signoff/pending`. Every own check passed on that database. The figures below are run 06b's unless another run is named (`runs/r06_full_pass.rst`); run 06b's databases were lost with its machine. Run 07 found the cause, a register left on a clock trunk net 48.5 um from its driver, and the tree stage now gives such registers a buffer of their own; run 07 routed clean, but its ECO stage stopped in the router (DRT-1231 on an untouched pin), so no run 07 database has reached sign-off yet (`runs/r07_trunk_registers.rst`). The design is flat, so the requirements' rules for a hierarchy (flat timing across levels, an IR budget shared between levels) apply with one level. Figures at the macro pins, macro power and IR drop rest on the typical-only SRAM views and are estimates.
+The RTL is frozen (see below). The design is not signed off, for one register's clock slew. Run 06b rebuilt the level on the outline that the specification fixes at RTL freeze (241.38 x 160.92 um) and passed every check of `signoff run` but one: `u_resolver.owner_extent[238]` had 109.2 ps of clock slew at TT against 60 ps, and stands in `signoff/pending`. Every own check passed on that database. The figures below are run 06b's unless another run is named (`runs/r06_full_pass.rst`); run 06b's databases were lost with its machine. Run 07 found the cause, a register left on a clock trunk net 48.5 um from its driver, and the tree stage now gives such registers a buffer of their own; run 07 routed clean, but its ECO stage stopped in the router (DRT-1231 on an untouched pin, then 618 markers after a retry in the same session), so no run 07 database has reached sign-off (`runs/r07_trunk_registers.rst`). The design is flat, so the requirements' rules for a hierarchy (flat timing across levels, an IR budget shared between levels) apply with one level. Figures at the macro pins, macro power and IR drop rest on the typical-only SRAM views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -42,7 +42,7 @@ The RTL is frozen (see below). The design is not signed off, for one register's 
 ## Known gaps
 
 - One register clock pin (`u_resolver.owner_extent[238]`) had 109.2 ps of clock slew at TT against 60 ps in run 06b. Two ECO attempts on it stopped in the tools (`insert_buffer`'s legalizer, SIGFPE; the parasitics estimator, EST-0104). The third, at the tree stage, gives every register left on a trunk net more than 10 um from its driver a buffer of its own (three registers); on the tree's estimate the highest register clock slew fell from 86.1 to 64.1 ps at SS (run 07), and no routed run has measured it yet.
-- The ECO stage's router can stop on a pin without an access point on a net that kept its wires (DRT-1231, run 07). The stage now drops the wires around the named pin and routes again, at most three times; that retry has not yet completed in a recorded run.
+- The ECO stage's router can stop on a pin without an access point on a net that kept its wires (DRT-1231, run 07). The stage now drops the wires around the named pin and routes again in the same session, at most three times; in run 07c that retry left 618 markers (clock nets against the supplies among them) and the stage stopped. A retry in a fresh session, or rerouting the clock nets beside new cells, is the next step and was not run.
 - The ECO stage's detailed routing sweeps the whole block, so it takes about 40 minutes however few nets change, and it also rewired clock nets far from any change in a trial on run 05c.
 - Setup and hold margins are thin: +4.9 ps of setup at SS and +7.9 ps of hold at FF.
 - The timing models leave the 5% derates out of their arcs, so the chip top should time the block's port paths flat (integration notes).
