@@ -75,4 +75,4 @@ The marker report (``build/pd/reports/5_3_eco_drc.rpt``, read by type) holds 303
 Open
 ----
 
-No run 07 database reached the final stage or sign-off, so the clock slew that the tree change aims at is measured only on the tree's estimate, and the pending row stays. Two next steps follow from this record, and neither was run: the retry in a fresh session (a stage of its own that loads the database written after the wires are dropped), so that no router state carries over; and, for the markers against the supply nets, the clock nets of cells within 1 um of a new cell rerouted too, or every signal wire dropped and the guides kept, which the closing notes of the flow report routed clean in about 20 minutes on another block.
+No run 07 database reached the final stage or sign-off, so the clock slew that the tree change aims at is measured only on the tree's estimate, and the pending row stays. Two next steps follow from this record, and neither was run: the retry in a fresh session (a stage of its own that loads the database written after the wires are dropped), so that no router state carries over; and, for the markers against the supply nets, the clock nets of cells within 1 um of a new cell rerouted too, or every signal wire dropped and the guides kept, which the sign-off command's notes on closing (``signoff help closing``) report routed clean in about 20 minutes on another block.
