@@ -83,7 +83,7 @@ The tools needed are the `signoff` command (the project's sign-off), OpenROAD-fl
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` (6 threads) beside the flow through placement and stitching (8 threads), then `signoff run --early` on the stitched database and the floorplan and scan checker; 928 s (15.5 minutes) from an empty build folder at commit 16dd420, 4 passed, apt installs not counted |
+| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` (6 threads) beside the flow through placement and stitching (8 threads), then `signoff run --early` on the stitched database and the floorplan and scan checker; 928 s (15.5 minutes) from an empty build folder at commit 9ebd4c5, 4 passed, apt installs not counted |
 | `make signoff` | the level from a clean checkout to GDS, then `signoff run signoff/skien_srr.toml` and the project's own checks (`scan-sim`, `xcheck`, `checks`); it fails if any of them fails |
 | `make gds` | the flow stages up to `build/pd/6_final.gds`, each redone only when its inputs' content changes |
 | `make views` | the hand-off views in `build/views/` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, one SDC per mode, chain order, test program description) |
