@@ -38,7 +38,7 @@ define stage_run
 	fi
 endef
 
-.PHONY: synth floorplan pins pdn scan place stitch tree cts grt route eco final gds flow-place bumps clean-pd
+.PHONY: synth floorplan pins pdn scan place stitch tree cts grt route eco-repair eco final gds flow-place bumps clean-pd
 
 synth:
 	$(call stage_run,$(PD)/1_synth.v,flow/config.mk $(DESIGN_JSON) $(RTL_FILES) $(FLOW_SDC),\
@@ -95,17 +95,23 @@ route: grt
 	$(call stage_run,$(PD)/5_2_route.odb,$(FLOW_SETUP) flow/detail_route.tcl $(PD)/5_1_grt.odb $(FLOW_SDC),\
 	  $(OPENROAD) -log $(PD)/logs/5_2_route.log flow/detail_route.tcl)
 
-# ECO repair margins in ps, those of repair after global routing
-ECO_SETUP_MARGIN ?= 5
+# ECO repair margins in ps. The ECO routes the block again from its guides, which moved slack by up
+# to 7 ps on another block ('signoff help closing'), so setup gets the margin that hold has.
+ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 10
 export ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 
 # The routed database is extracted in a session of its own, since extraction drops the router's patches.
-# The ECO session reroutes changed nets, so it holds the router's memory (about 26 GB).
-eco: route
-	$(call stage_run,$(PD)/5_3_eco.odb,$(FLOW_SETUP) flow/extract.tcl flow/eco.tcl $(PD)/5_2_route.odb $(FLOW_SDC),\
+# eco-repair repairs on that extraction, legalizes, routes the changed nets globally and drops every
+# wire; eco routes the result in a session of its own, from the guides (about 23 GB, as the route stage).
+eco-repair: route
+	$(call stage_run,$(PD)/5_3_eco_repair.odb,$(FLOW_SETUP) flow/eco_slack.tcl flow/extract.tcl flow/eco.tcl $(PD)/5_2_route.odb $(FLOW_SDC),\
 	  $(OPENROAD) -log $(PD)/logs/5_2_extract.log flow/extract.tcl && \
-	  $(OPENROAD) -log $(PD)/logs/5_3_eco.log flow/eco.tcl,$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
+	  $(OPENROAD) -log $(PD)/logs/5_3_eco_repair.log flow/eco.tcl,$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
+
+eco: eco-repair
+	$(call stage_run,$(PD)/5_3_eco.odb,$(FLOW_SETUP) flow/eco_slack.tcl flow/eco_route.tcl $(PD)/5_3_eco_repair.odb $(FLOW_SDC),\
+	  $(OPENROAD) -log $(PD)/logs/5_3_eco.log flow/eco_route.tcl)
 
 final: eco
 	$(call stage_run,$(PD)/6_final.odb,$(FLOW_SETUP) flow/final.tcl $(PD)/5_3_eco.odb $(FLOW_SDC),\

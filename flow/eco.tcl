@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/eco_slack.tcl
 load_stage $pd/5_2_route.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -12,18 +13,6 @@ set block [ord::get_db_block]
 # are estimated on their global routes, which come from the guides kept in the database.
 estimate_parasitics -global_routing
 read_spef $pd/5_2_route.spef
-
-proc worst_slacks {} {
-  set slacks {}
-  foreach {check kind corner} {setup_ss max ss hold_ff min ff hold_ss min ss} {
-    set path [lindex [find_timing_paths -path_delay $kind -corner $corner -sort_by_slack] 0]
-    if {$path eq ""} {
-      error "no timed path for $check"
-    }
-    dict set slacks $check [format %.1f [get_property $path slack]]
-  }
-  return $slacks
-}
 
 # footprint, master, location and orientation of each cell
 # The threshold flavours of a cell share its outline and pins, so a swap keeps the footprint.
@@ -113,55 +102,44 @@ dict for {name state} $cells_before {
   }
 }
 
-# neighbours of new and resized cells
-# The router found no access point on a pin beside a new cell whose net had kept its wires
-# (DRT-1231 on u_intake.capture_extent[463]/SE in run 06b, after 30 minutes), so the nets of every
-# cell within 1 um of a new or resized cell are rerouted too, clock nets aside.
-set reach [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
-set boxes {}
-foreach name [dict keys $replaced] {
-  set box [[$block findInst $name] getBBox]
-  lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-}
-set neighbours [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  foreach near $boxes {
-    lassign $near x0 y0 x1 y1
-    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
-      dict set neighbours [$inst getName] 1
-      break
-    }
-  }
-}
-
-# nets to reroute
-# A net loses its wires when its pins changed, one of its cells is new or resized, or, for a
-# signal net, one of its cells stands beside such a cell.
+# routing to be redone
+# Run 07's ECO kept the wires of unchanged nets and rerouted 3,484 changed nets and their
+# neighbours. Its router stopped twice with DRT-1231 on pins of nets that had kept their wires
+# (u_intake.capture_extent[463]/SE in run 06b, u_resolver.owner_extent[277]/SE in run 07), and a retry
+# in the same session left 618 markers, clock wires against the rails among them, for 60 passes.
+# The stage therefore drops the wires of every net and keeps the guides: changed nets were given new
+# guides by the incremental global route above, unchanged nets keep those of 5_1_grt. Detailed routing
+# then starts from the same problem that gave 5_2_route its clean result, in a session of its own
+# (flow/eco_route.tcl), which also holds no timing data beside the router.
 set rerouted {}
 dict for {name terms} [net_pins] {
-  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $terms}]
-  set signal [expr {[[$block findNet $name] getSigType] eq "SIGNAL"}]
-  foreach term $terms {
-    if {$changed} break
-    set changed [expr {[dict exists $replaced [lindex $term 0]] || ($signal && [dict exists $neighbours [lindex $term 0]])}]
-  }
-  if {$changed} {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $terms} {
     lappend rerouted $name
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+    continue
+  }
+  foreach term $terms {
+    if {[dict exists $replaced [lindex $term 0]]} {
+      lappend rerouted $name
+      break
     }
   }
 }
 global_route -end_incremental
 
+set dropped 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr dropped
+  }
+}
+
 set report [open $pd/reports/5_3_eco_changes.txt w]
 puts $report "added [llength $added], resized [llength $resized], threshold swaps [llength $swapped],\
-  removed [llength $removed], nets rerouted [llength $rerouted]"
-foreach {label names} [list added $added resized $resized swapped $swapped removed $removed rerouted $rerouted] {
+  removed [llength $removed], nets changed [llength $rerouted], nets whose wires were dropped $dropped"
+foreach {label names} [list added $added resized $resized swapped $swapped removed $removed changed $rerouted] {
   foreach name $names {
     puts $report "$label $name"
   }
@@ -169,127 +147,8 @@ foreach {label names} [list added $added resized $resized swapped $swapped remov
 close $report
 puts [exec head -1 $pd/reports/5_3_eco_changes.txt]
 
-# detailed route of the changed nets
-# Nets that keep their wires are the router's initial routing, which its first three passes leave
-# alone; later passes may still reroute neighbours of a new cell to clear a marker.
-# Such a pass can stop on a pin of a net that kept its wires, with no access point for it
-# (DRT-1231 on u_resolver.owner_extent[277]/SE in run 07, whose cell stands beside no new cell).
-# The router names the pin only in its messages, so the stage keeps a copy of them, drops the wires of every
-# signal net of that cell and of the cells within 1 um of it, and routes again, at most three
-# times. A pin named twice, or a stop that names no pin, ends the stage.
-proc drop_wires_around {inst_name} {
-  set block [ord::get_db_block]
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    error "the router named a pin of $inst_name, which is not in the database"
-  }
-  set reach [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $reach}]
-  set y0 [expr {[$box yMin] - $reach}]
-  set x1 [expr {[$box xMax] + $reach}]
-  set y1 [expr {[$box yMax] + $reach}]
-  set nets [dict create]
-  foreach other [$block getInsts] {
-    if {[[$other getMaster] isBlock]} continue
-    set near [$other getBBox]
-    if {[$near xMin] >= $x1 || [$near xMax] <= $x0 || [$near yMin] >= $y1 || [$near yMax] <= $y0} continue
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-      dict set nets [$net getName] $net
-    }
-  }
-  dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  return [dict keys $nets]
-}
-
-set no_access {}
-if {[llength $rerouted] > 0} {
-  for {set attempt 1} {1} {incr attempt} {
-    set category [$block findMarkerCategory DRC]
-    if {$category ne "NULL"} {
-      odb::dbMarkerCategory_destroy $category
-    }
-    utl::teeStringBegin
-    set stopped [catch {
-      detailed_route \
-        -output_drc $pd/reports/5_3_eco_drc.rpt \
-        -output_maze $pd/logs/5_3_eco_maze.log \
-        -drc_report_iter_step 10 \
-        -verbose 1
-    } message]
-    set text [utl::teeStringEnd]
-    if {!$stopped} break
-    if {![string match *DRT-1231* $message] || $attempt >= 3} {
-      error "eco routing stopped on attempt $attempt: $message"
-    }
-    set pins [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} $text]]
-    set fresh {}
-    foreach line $pins {
-      regexp {Pin (\S+) does not have access point} $line -> pin
-      if {$pin ni $no_access} {
-        lappend fresh $pin
-      }
-    }
-    if {![llength $fresh]} {
-      error "eco routing stopped with DRT-1231 and its messages name no new pin without an access point"
-    }
-    foreach pin $fresh {
-      lappend no_access $pin
-      set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-      set nets [drop_wires_around $inst_name]
-      lappend rerouted {*}$nets
-      puts "attempt $attempt: no access point on $pin; wires of [llength $nets] nets of its cell and its neighbours dropped"
-    }
-  }
-  set category [$block findMarkerCategory DRC]
-  if {$category eq "NULL"} {
-    error "the router recorded no markers"
-  }
-  set markers [$category getMarkerCount]
-  if {$markers > 0 || ![design_is_routed]} {
-    write_db $pd/5_3_eco_rejected.odb
-    error "eco routing left $markers markers or unrouted nets, written to 5_3_eco_rejected.odb"
-  }
-  if {[llength $no_access]} {
-    set report [open $pd/reports/5_3_eco_changes.txt a]
-    foreach pin $no_access {
-      puts $report "no_access $pin"
-    }
-    close $report
-  }
-}
-
-# The database is written ahead of extraction, which drops the router's patches.
-write_db $pd/5_3_eco.odb
-
-# timing on the extracted routing
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $pd/5_3_eco.spef
-read_spef $pd/5_3_eco.spef
-set slack_after [worst_slacks]
-report_checks -path_delay max -corner ss -group_path_count 20 -format end -digits 1 > $pd/reports/5_3_eco_setup.txt
-report_checks -path_delay min -group_path_count 20 -format end -digits 1 > $pd/reports/5_3_eco_hold.txt
-report_tns -digits 1 >> $pd/reports/5_3_eco_setup.txt
-
-set report [open $pd/reports/5_3_eco.txt w]
-puts $report [format "%-10s %8s %8s" slack routed eco]
-dict for {check slack} $slack_after {
-  puts $report [format "%-10s %8.1f %8.1f" $check [dict get $slack_before $check] $slack]
-}
+# slacks of the routed database, which flow/eco_route.tcl compares with its own
+set report [open $pd/reports/5_3_eco_routed_slack.txt w]
+puts $report $slack_before
 close $report
-puts [exec cat $pd/reports/5_3_eco.txt]
-
-# a worst slack below the routed database's rejects the eco
-set worse [dict filter $slack_after script {check slack} {expr {$slack < [dict get $slack_before $check]}}]
-if {[dict size $worse] > 0} {
-  file rename -force $pd/5_3_eco.odb $pd/5_3_eco_rejected.odb
-  error "eco made slack worse ($worse, routed $slack_before), written to 5_3_eco_rejected.odb"
-}
+write_db $pd/5_3_eco_repair.odb
