@@ -3,7 +3,7 @@ Skien-SRR design review
 
 The architecture was reviewed before the RTL, by working concrete cases through it. Each finding below was shown with a failing case, and the design was corrected. The tests named are testbench runs (workload, split, latency, random, bist_apb, bist_tap, resets and cases), the two protocol models run by ``make model``, the sign-off checks and the project's own scripts.
 
-The status gives what was run with the RTL and testbench of run 05c, unchanged since the RTL freeze at commit 4c03b01. ``signoff run --only lock,design,bench,coverage`` passed, with 16 of 16 bench items, 98.3% of lines and 97.3% of branches covered. ``signoff run --only mutants`` caught 27 of 30 drawn mutants and 19 of 20 in control logic. ``make model`` passed both protocol models (6,595,791 and 1,240,800 states), and ``make model-counterexamples`` found each of its five counterexamples. ``make xcheck`` passed on the final netlist of run 05c and on the RTL. Timing, layout and IR figures come only from a full ``signoff run`` and the project's checks on the routed database, so those rows rest on run 05c.
+The status gives what was run with the RTL and testbench frozen at commit 4c03b01. The sign-off of run 08 passed 16 of 16 bench items, covered 98.3% of lines and 97.3% of branches, and caught 27 of 30 drawn mutants and 19 of 20 in control logic. ``make model`` passed both protocol models (6,595,791 and 1,240,800 states), and ``make model-counterexamples`` found each of its five counterexamples, when they were last run at run 05c; the models do not read the RTL. ``make xcheck`` passed on the final netlist of run 08 and on the RTL. Timing, layout and IR figures come only from a full ``signoff run`` and the project's checks on the routed database, so those rows rest on run 08.
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +38,7 @@ The status gives what was run with the RTL and testbench of run 05c, unchanged s
      - medium
      - Slot 0 bypasses an empty serializer into the output register, so the first sub-read leaves in cycle 7. The 8 cycles are stated as a hard budget.
      - latency run, ``bench_max_first_subread_cycles`` in the goals check
-     - latency run passes with ``bench_max_first_subread_cycles`` at 7. The goals check passes on run 06b (7, at most 8)
+     - latency run passes with ``bench_max_first_subread_cycles`` at 7. The goals check passes on run 08 (7, at most 8)
    * - R5
      - BIST starts between beats 2 and 3 of a fill of index 17 and overwrites every word, and the remaining beats then set index 17 valid with March data in three words. Or BIST waits for a punted context, which waits for the punt port, while firmware waits for ``fill_ready``.
      - high
@@ -56,7 +56,7 @@ The status gives what was run with the RTL and testbench of run 05c, unchanged s
      - high
      - Each reset is synchronized on both edges, and the ready and valid outputs are cleared one cycle before the logic behind them. A first fix that gated each ready with the asynchronous reset was replaced (further case 3).
      - resets run with a reset asserted in each phase of a transfer on every port, four-state simulation after reset
-     - both resets runs pass. ``make xcheck`` passes on the run 06b netlist and on the RTL, with all 10 control outputs known after reset
+     - both resets runs pass. ``make xcheck`` passes on the run 08 netlist and on the RTL, with all 10 control outputs known after reset
    * - R8
      - Firmware starts BIST of the context memory alone from APB. The TAP's start of all ten is ignored, and the TAP reads done and ten pass bits, nine of them for macros never tested.
      - medium
@@ -68,19 +68,19 @@ The status gives what was run with the RTL and testbench of run 05c, unchanged s
      - medium
      - The limits bind ``bench_max_bist_cycles``, and every bench figure by its maximum or minimum over all runs.
      - goals check over the bist_apb and bist_tap runs
-     - bench runs give ``bench_max_bist_cycles`` 6,939. The goals check passes on run 06b (6,939, at most 19,999)
+     - bench runs give ``bench_max_bist_cycles`` 6,939. The goals check passes on run 08 (6,939, at most 19,999)
    * - R10
      - With VDD and VSS alternating on one 50 um array, each rail's bumps are 70.7 um apart and each bump feeds twice the area. The estimated drop with the logic exceeds 3%.
      - high
      - Each rail has its own 50 um grid, VSS offset by 25 um in x and y. Each bump is fed over its pad footprint on the M9 straps, and the M8 and M9 mesh continues over the keep-out.
      - ``ir`` check on the workload, the project's IR script for BIST and scan shift, all at 1.25 times the load
-     - passes on run 06b. ``ir`` gives 1.27% at the workload and 1.71% in BIST (``make ir-bist``) against the specification's 2.4% at the load itself. The own script gives 1.59%, 2.14% and 0.24% for the workload, BIST and scan shift at 1.25 times
+     - passes on run 08. ``ir`` gives 1.27% at the workload and 1.71% in BIST (``make ir-bist``) against the specification's 2.4% at the load itself. The own script gives 1.59%, 2.13% and 0.24% for the workload, BIST and scan shift at 1.25 times
    * - R11
      - The registers of the design come to about 9,800 flops, about 3,570 um2 as scan flops, 55% of the 6,500 um2 first assumed. With hold buffers and growth, 8,200 to 9,500 um2 gives 59 to 63% utilization on 228 x 152 um.
      - medium
      - The estimate is 9,000 um2, which gives about 242 x 162 um. The outline is fixed from the measured area at the first full pass.
      - utilization of the first placed run, held by the project's floorplan script in CI, and the own utilization check on the routed design
-     - passes on run 06b, 53.8% of the core less the keep-out after routing on a die of 241.38 x 160.92 um (38,843 um2, within the outline goal of 38,882 um2)
+     - passes on run 08, 53.8% of the core less the keep-out after routing on a die of 241.38 x 160.92 um (38,843 um2, within the outline goal of 38,882 um2)
 
 The ceiling of 100,000 cells was kept at twice the estimate, although the size check allows 1.5 times it, because synthesis settings alone move the count by half. The size is steered to about 50,000 placed cells by ``SLOTS``.
 
@@ -114,7 +114,7 @@ Further cases
      - high
      - Both edges of ``rst_n`` and ``apb_presetn`` are synchronized, the ready and valid outputs are cleared one cycle before the logic, and no output is gated asynchronously. The minimum reset lengths were lengthened to cover the synchronizers.
      - resets run at the minimum lengths, alone and together, from random states and in each cycle of a crossing, crossings check
-     - both resets runs pass. The crossings check passes on run 06b
+     - both resets runs pass. The crossings check passes on run 08
    * - 4
      - A two-flop synchronizer on ``jtag_trst_n`` keeps the TAP in reset for two ``jtag_tck`` edges after the release, so the first two ``jtag_tms`` values of a test sequence are ignored.
      - medium
@@ -148,7 +148,7 @@ The read steering of the intake changed after the first placed runs, and the cha
      - high
      - The address is steered by last cycle's hold, and the read stage keeps data only when the steering matched the hold that applied. A misdirected read is issued again in the next cycle, which costs one bubble at each edge of the hold.
      - pipeline model with the match switched off (a command then takes data read for another), split and random runs, run 03 timing
-     - split and random runs and the pipeline model pass, and with ``STEERING_CHECKED`` false the model captures data read for another command. Timing passes on run 06b (+4.9 ps setup slack at SS)
+     - split and random runs and the pipeline model pass, and with ``STEERING_CHECKED`` false the model captures data read for another command. Timing passes on run 08 (+10.2 ps setup slack at SS)
    * - 7
      - At power-up, ``rst_n`` at its minimum of 8 ``clk`` cycles ends about 15 ns after time zero, while the APB side's request flop is cleared only when the synchronized ``apb_presetn`` takes effect, up to three ``apb_pclk`` cycles later. The ``clk`` side then serves whatever request and index the APB side powered up with, which can start BIST or write a register. The four-state simulation shows ``cmd_ready`` and ``fill_ready`` unknown from the end of the tag sweep on.
      - high

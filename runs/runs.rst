@@ -160,5 +160,17 @@ Runs
      - 0 router violations after detailed routing
      - 19,669 (global routing)
      - r07_trunk_registers.rst
+   * - 08
+     - bb14c91
+     - 11
+     - sign-off, SIGNOFF PASS with the release bars; run 07's databases through detailed routing, ECO routed again from its guides
+     - +10.2
+     - 0
+     - +6.4
+     - 4,599
+     - 0
+     - 0 router markers, DRC passes
+     - 19,680
+     - r08_eco_reroute.rst
 
 Hold buffers are those that repair inserts right after the tree, a measure of the tree's balance. Setup slack is at SS and hold at FF, with ideal clocks up to run 03, the built tree from run 04, and sign-off's extraction over all modes and corners in run 05 (its worst hold is shift at SS), 5% derates, 10% on the macros and the specification's uncertainties. Area is cell and macro area, from the placed cells without taps, fill and decap in run 05. Run 01b was made from the RTL of commit 34d49f4 with ``SLOTS`` set to 11 in a copy of the package.

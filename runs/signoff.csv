@@ -6,16 +6,16 @@ skien_srr,bench_split_subread_rate,1
 skien_srr,bench_subread_rate,1
 skien_srr,bench_workload_from_ns,1408.2
 skien_srr,bench_workload_to_ns,4936.2
-skien_srr,cell_area_um2,7765.16
+skien_srr,cell_area_um2,7744.58
 skien_srr,core_area_um2,37123.6
 skien_srr,die_area_um2,38842.9
 skien_srr,excepted_endpoints,6792
 skien_srr,exceptions,24
-skien_srr,hold_slack_ns,0.007893
+skien_srr,hold_slack_ns,0.006419
 skien_srr,max_delays_ns,51.176
 skien_srr,period_ns,1.176
-skien_srr,power_mw,45.6151
-skien_srr,setup_slack_ns,0.004945
+skien_srr,power_mw,45.5713
+skien_srr,setup_slack_ns,0.010229
 skien_srr,synth_cells,50191
 skien_srr,timed_endpoints,73160
-skien_srr,wire_length_um,502844
+skien_srr,wire_length_um,502348
