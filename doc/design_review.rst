@@ -3,7 +3,7 @@ Skien-SRR design review
 
 The architecture was reviewed before the RTL, by working concrete cases through it. Each finding below was shown with a failing case, and the design was corrected. The tests named are testbench runs (workload, split, latency, random, bist_apb, bist_tap, resets and cases), the two protocol models run by ``make model``, the sign-off checks and the project's own scripts.
 
-The status gives what was run with the RTL and testbench frozen at commit 4c03b01. The sign-off of run 08 passed 16 of 16 bench items, covered 98.3% of lines and 97.3% of branches, and caught 27 of 30 drawn mutants and 19 of 20 in control logic. ``make model`` passed both protocol models (6,595,791 and 1,240,800 states), and ``make model-counterexamples`` found each of its five counterexamples, when they were last run at run 05c; the models do not read the RTL. ``make xcheck`` passed on the final netlist of run 08 and on the RTL. Timing, layout and IR figures come only from a full ``signoff run`` and the project's checks on the routed database, so those rows rest on run 08.
+The status gives what was run with the RTL and testbench frozen at commit 4c03b01. The sign-off of run 08 passed 16 of 16 bench items, covered 98.3% of lines and 97.3% of branches, and caught 27 of 30 drawn mutants and 19 of 20 in control logic. ``make model`` passed both protocol models (6,595,791 and 1,240,800 states) and ``make model-counterexamples`` found each of its five counterexamples, both at the time of run 08. The models do not read the RTL. ``make xcheck`` passed on the final netlist of run 08 and on the RTL. Timing, layout and IR figures come only from a full ``signoff run`` and the project's checks on the routed database, so those rows rest on run 08.
 
 .. list-table::
    :header-rows: 1

@@ -3,7 +3,7 @@ Skien-SRR integration
 
 Skien-SRR is a flat hard block in ASAP7 with ten SRAM macros, full scan, BIST and an IEEE 1149.1 TAP. It sits between the queue engine, which abuts its west edge, and the storage backend, which lies across the die from its east edge. The ports, registers, resets and ordering rules are those of the Skien-SRR interface document, and the floorplan, power grid and budgets are derived in the Skien-SRR design document. This note gives what the chip top must provide and what it receives.
 
-The outline is 1.5 times as wide as it is high. Run 05c is 243 x 162 um, and the specification's outline goal is at most 38,882 um2. The hand-off LEF of each run gives its size and pin positions, and the positions below are those of run 05c.
+The outline is 1.5 times as wide as it is high. Run 08 is 241.38 x 160.92 um (38,843 um2), within the specification's outline goal of at most 38,882 um2. The hand-off LEF of each run gives its size and pin positions, and the positions below are those of run 08.
 
 Pins
 ----
@@ -17,51 +17,51 @@ Every signal pin lies on the west, east or south edge. The north edge holds the 
      - Ports, from north or from west
      - Pins
      - Layer
-     - Span in run 05c
+     - Span in run 08
      - Neighbour
      - Budget outside the block
    * - west
      - command, fill, punt
      - 390
      - M4
-     - y from 3.2 to 73.6 um, below the macro row
+     - y from 3.2 to 71.4 um, below the macro row
      - queue engine and firmware path
      - 470 ps
    * - east
      - sub-read completion, read completion, sub-read
      - 198
      - M4
-     - y from 3.2 to 106.0 um, below the context memory
+     - y from 3.2 to 103.8 um, below the context memory
      - storage backend
      - 640 ps
    * - south, west of ``clk``
      - APB
      - 84
      - M5
-     - x from 6.2 to 117.5 um
+     - x from 6.2 to 116.7 um
      - APB fabric
      - 4.5 ns (45% of 10 ns)
    * - south
      - ``clk``
      - 1
      - M5
-     - x = 121.5 um, the middle of the edge
+     - x = 120.7 um, the middle of the edge
      - clock source
      -
    * - south, east of ``clk``
      - ``rst_n``, scan, TAP
      - 41
      - M5
-     - x from 125.5 to 236.8 um
+     - x from 124.7 to 235.2 um
      - reset source, test access
      - scan 530 ps (45% of 1.176 ns), 4.5 ns in ``shift``, TAP 18 ns (45% of 40 ns)
 
-The budgets are the specification's input and output delays, which the logic outside the block must meet. They count from the mean clock arrival at the block's port registers, not from the clock pin. That arrival follows the ``clk`` pin by 369 ps at SS and 214 ps at FF in run 05c (the project's clock check), and the timing models carry it. ``jtag_tdo`` and ``jtag_tdo_en`` change on the falling edge of ``jtag_tck``. Every port is timed with a ``BUFx4_ASAP7_75t_L`` driver and a load of 5 fF. ``rst_n``, ``apb_presetn`` and ``jtag_trst_n`` are asynchronous and have no input budget.
+The budgets are the specification's input and output delays, which the logic outside the block must meet. They count from the mean clock arrival at the block's port registers, not from the clock pin. That arrival follows the ``clk`` pin by 348 ps at SS and 207 ps at FF in run 08 (sign-off's clock check, mean of the 683 port registers), and the timing models carry it. ``jtag_tdo`` and ``jtag_tdo_en`` change on the falling edge of ``jtag_tck``. Every port is timed with a ``BUFx4_ASAP7_75t_L`` driver and a load of 5 fF. ``rst_n``, ``apb_presetn`` and ``jtag_trst_n`` are asynchronous and have no input budget.
 
 Keep-out
 --------
 
-The north-east corner of the die holds a keep-out of 25 x 25 um for the chip's process and thermal monitor (x from 218 to 243 um and y from 137 to 162 um in run 05c). The block places no cells, rows or metal on M1 to M7 there, and the LEF leaves those layers open over it, so the monitor and its wiring can reach the corner from the north and the east. The block's M8 and M9 supply mesh continues over the keep-out, and the monitor must leave those layers free. Everywhere else the LEF obstructs M1 to M9, so nothing of the chip routes across the block.
+The north-east corner of the die holds a keep-out of 25 x 25 um for the chip's process and thermal monitor (x from 216.38 to 241.38 um and y from 135.92 to 160.92 um in run 08). The block places no cells, rows or metal on M1 to M7 there, and the LEF leaves those layers open over it, so the monitor and its wiring can reach the corner from the north and the east. The block's M8 and M9 supply mesh continues over the keep-out, and the monitor must leave those layers free. Everywhere else the LEF obstructs M1 to M9, so nothing of the chip routes across the block.
 
 Clocks
 ------
@@ -125,7 +125,7 @@ The IR analysis of the block assumes this bump map, which ``flow/bumps.tcl`` tur
 * VSS bumps on a 50 um grid of their own, offset from the VDD grid by 25 um in x and y, at (25 + 50i, 25 + 50j) um.
 * Every grid point inside the die holds a bump, and each bump feeds the M9 straps under its 16 um pad at points 4 um apart.
 
-On the run 05c outline this gives 20 VDD bumps (x of 0 to 200 um, y of 0 to 150 um) and 15 VSS bumps (x of 25 to 225 um, y of 25 to 125 um), with 221 and 225 feed points. If the chip's bump map differs in pitch, offset or position, the IR analysis must be repeated with the chip's map.
+On the run 08 outline this gives 20 VDD bumps (x of 0 to 200 um, y of 0 to 150 um) and 15 VSS bumps (x of 25 to 225 um, y of 25 to 125 um), with 221 and 225 feed points. If the chip's bump map differs in pitch, offset or position, the IR analysis must be repeated with the chip's map.
 
 The specification's limit is 3% of 0.63 V (18.9 mV) on each rail at 1.25 times the worse of the sustained workload and BIST on all macros, and in scan shift at the same factor. Static drop is proportional to the load, so this is 2.4% (15.1 mV) at the load itself. The block's analysis counts the drop from its own bumps down to the cells and takes the whole limit. In a chip hierarchy the drops of the levels add, so where the chip feeds the block through its own grid or shares its bumps, the chip top must allot the block a share of its limit, and the block's analysis is repeated against that share.
 
@@ -136,16 +136,16 @@ The specification's limit is 3% of 0.63 V (18.9 mV) on each rail at 1.25 times t
      - Worst drop
      - Source
    * - sustained workload
-     - 15.87 mV (2.52%) at the load, 19.8 mV at 1.25 times
-     - run 05c, ``signoff`` IR check, over the limit and pending
+     - 8.01 mV (1.27%) at the load, 10.03 mV (1.59%) at 1.25 times
+     - run 08, sign-off's IR check at the load and the project's IR check at 1.25 times
    * - BIST on all ten macros
-     - 14.32 mV (2.27%) at 1.25 times
-     - run 05c, project's IR check, activity estimated
+     - 10.76 mV (1.71%) at the load, 13.45 mV (2.13%) at 1.25 times
+     - run 08, the same two checks, with the activity of one BIST run in the testbench
    * - scan shift
-     - 1.53 mV (0.24%) at 1.25 times
-     - run 05c, project's IR check, activity estimated
+     - 1.52 mV (0.24%) at 1.25 times
+     - run 08, project's IR check, activity estimated
 
-The workload drop of run 05c already exceeds the whole limit, so the block has no share to give up until the grid is strengthened. The project's IR check uses the platform's layer resistances, which are lower than the kit's that sign-off uses, so its figures are optimistic (it reads 10.50 mV at 1.25 times the workload where sign-off reads 19.8 mV). The sustained workload draws 45.0 mW at SS by sign-off's power analysis of run 05c, of which the macros draw 26.7 mW.
+Every worst drop is on VDD. On VSS, sign-off reads 6.06 mV (0.96%) at the workload and 9.47 mV (1.50%) in BIST, and the project's check reads 1.37 mV at 1.25 times in shift. The workload's worst point is at the context memory, and BIST's is in the channel between ``u_extent_0`` and ``u_extent_1``. BIST is the worse load, and in run 08 it takes 13.45 mV of the 18.9 mV at 1.25 times, so the block needs a share of at least that much with its present grid. The project's IR check uses the kit's layer resistances, as sign-off does, and takes its power from sign-off's power analysis. Its VDD figures at 1.25 times are within 0.02 mV of 1.25 times sign-off's, and its VSS figures are up to 0.27 mV higher. The sustained workload draws 45.57 mW at SS by sign-off's power analysis of run 08, of which the macros draw 27.28 mW, and one BIST run draws 35.22 mW at SS.
 
 Estimates
 ---------
@@ -153,7 +153,7 @@ Estimates
 The macro Liberty views are characterized at the typical corner alone (0.7 V, 25 C) and are read for both sign-off corners with a derate of 10%. Every figure that rests on them is an estimate:
 
 * the arcs through the macros in the hand-off timing models, and every setup, hold and clock figure at the macro pins
-* the macro power, which the project's IR check takes as the requirements' 2.5 mW a macro and sign-off's power analysis takes from the typical views
+* the macro power, which sign-off's power analysis and the project's IR check take from the typical views, raised to the requirements' 2.5 mW a macro where the views give less
 * every IR drop and power figure above
 
 The pin positions, budgets, bump map, chain data and BIST cycle counts do not rest on the macro views.
@@ -161,7 +161,7 @@ The pin positions, budgets, bump map, chain data and BIST cycle counts do not re
 Hand-off views
 --------------
 
-``make views`` builds every view from a clean checkout into ``build/views/``. Each file is named after the top, ``skien_srr``, with the corner or mode added where there is one. The views of run 05c were built by ``make views-only`` from its final database.
+``make views`` builds every view from a clean checkout into ``build/views/``. Each file is named after the top, ``skien_srr``, with the corner or mode added where there is one. The outline, pins and keep-out above are read from the abstract of run 08. The views of run 08 were built by ``make views-only`` from its final database, and the ``make views-check`` figures below are theirs.
 
 .. list-table::
    :header-rows: 1
@@ -197,9 +197,9 @@ Hand-off views
      - ``skien_srr_test.txt``
      - the Skien-SRR test program followed by the Registers, BIST, Test access port, Scan and Resets sections of the interface
 
-``make views-check`` reads the views as the chip top will. It times every mode at SS, TT and FF from the netlist, the SPEF and each mode's SDC and compares the slacks with sign-off's on the same database, places each corner's model with the abstract in a top of its own and compares its port slacks with the flat netlist's, shifts the 16 chains from the delivered chain file and netlist, and runs BIST through APB and the TAP on the delivered netlist. On run 05c the slacks agreed within 0.2 ps at SS and FF and 1.3 ps at TT, and the models' port slacks within 2.3 ps without derates.
+``make views-check`` reads the views as the chip top will. It times every mode at SS, TT and FF from the netlist, the SPEF and each mode's SDC and compares the slacks with sign-off's on the same database, places each corner's model with the abstract in a top of its own and compares its port slacks with the flat netlist's, shifts the 16 chains from the delivered chain file and netlist, and runs BIST through APB and the TAP on the delivered netlist. On run 08 the slacks agreed with sign-off's within 0.3 ps at SS, 0.4 ps at TT and 0.7 ps at FF, and the models' port slacks with the flat netlist's within 2.1 ps without derates. Output hold is not judged there, because the models keep only the latest clock-to-output delay and read output hold up to 30.2 ps better than the netlist (SS).
 
-Two points matter at the chip top. The models leave the 5% derates out of their arcs and keep only the latest clock-to-output delay, so with derates on they read up to 44 ps of setup and 30 ps of hold better than flat timing at the ports (SS, run 05c). The block's paths to its ports should therefore be signed off flat, or that margin kept. In shift mode, OpenSTA leaves every register behind a clock gate untimed when the gate's Liberty arcs carry their enable conditions, because the enable is held by case analysis. The views' checks read a run-time copy of the SEQ Liberty without those conditions (``VIEWS_LIBERTY``), as sign-off does, and the chip top's shift timing needs the same.
+Two points matter at the chip top. The models leave the 5% derates out of their arcs and keep only the latest clock-to-output delay, so with derates on they read up to 40.6 ps of setup and 28.7 ps of hold better than flat timing at the ports (SS, run 08). The block's paths to its ports should therefore be signed off flat, or that margin kept. In shift mode, OpenSTA leaves every register behind a clock gate untimed when the gate's Liberty arcs carry their enable conditions, because the enable is held by case analysis. The views' checks read a run-time copy of the SEQ Liberty without those conditions (``VIEWS_LIBERTY``), as sign-off does, and the chip top's shift timing needs the same.
 
 Pins without timing arcs
 ------------------------

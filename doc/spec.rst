@@ -561,5 +561,5 @@ Releases
      - Commit
      - State
    * - 1.0
-     - not made
-     - run 06b's databases were lost with its machine; the release is built from a rebuild
+     - bb14c91
+     - signed off on the database of run 08 (SIGNOFF PASS with the release bars)

@@ -3,7 +3,7 @@ Skien-SRR test program
 
 Skien-SRR is tested in two parts. The logic is tested by full scan through 16 chains. The ten SRAM macros are tested by a built-in March C- engine, which is started and read through the IEEE 1149.1 test access port (TAP) or through the APB register file. Both paths reach the same engine, so a run started on one side can be read on the other.
 
-``make views`` delivers two files for the test program with each netlist. ``skien_srr_test.txt`` is this document followed by the Registers, BIST, Test access port, Scan and Resets sections of the Skien-SRR interface, as ``flow/views_test.tcl`` assembles it. ``skien_srr_chains.txt`` is the chain order that ``flow/stitch.tcl`` writes for the stitched database. Figures that depend on the layout are given here for run 05c, and for any other run they are read from the chain file delivered with it.
+``make views`` delivers two files for the test program with each netlist. ``skien_srr_test.txt`` is this document followed by the Registers, BIST, Test access port, Scan and Resets sections of the Skien-SRR interface, as ``flow/views_test.tcl`` assembles it. ``skien_srr_chains.txt`` is the chain order that ``flow/stitch.tcl`` writes for the stitched database. Figures that depend on the layout are given here for run 08, and for any other run they are read from the chain file delivered with it.
 
 Power-up and reset
 ------------------
@@ -166,7 +166,7 @@ Through APB
 Run time
 ~~~~~~~~
 
-The specification limits a run of all ten macros to less than 20,000 ``clk`` cycles. The testbench measures the figures below, and the gate-level runs of sign-off repeat them on the netlists of run 05c.
+The specification limits a run of all ten macros to less than 20,000 ``clk`` cycles. The testbench measures the figures below, and the gate-level runs of sign-off repeat them on the netlists of run 08.
 
 .. list-table::
    :header-rows: 1
@@ -174,7 +174,7 @@ The specification limits a run of all ten macros to less than 20,000 ``clk`` cyc
    * - Start
      - Counted
      - RTL testbench
-     - Netlists of run 05c
+     - Netlists of run 08
      - Share of the limit
    * - APB (``+test=bist_apb``)
      - from the setup phase of the ``BIST_CONTROL`` write until done is seen through APB
@@ -197,7 +197,7 @@ BIST leaves every tag word invalid. A part that goes on to functional tests must
 Scan test
 ---------
 
-Every flop outside the TAP and the reset synchronizers is a scan flop (``SDFHx1`` throughout run 05c), stitched into 16 chains from ``scan_in[k]`` to ``scan_out[k]`` in placement order. The clock gates take their test enable from ``scan_en``, so every gate is open in shift. The macros are tested by BIST and are not on the chains.
+Every flop outside the TAP and the reset synchronizers is a scan flop (``SDFHx1`` throughout run 08), stitched into 16 chains from ``scan_in[k]`` to ``scan_out[k]`` in placement order. The clock gates take their test enable from ``scan_en``, so every gate is open in shift. The macros are tested by BIST and are not on the chains.
 
 .. list-table:: Pins in scan test
    :header-rows: 1
@@ -232,7 +232,7 @@ Every flop outside the TAP and the reset synchronizers is a scan flop (``SDFHx1`
 Shift
 ~~~~~
 
-``clk`` and ``apb_pclk`` must come from one tester waveform, because chains cross between the two domains through lockup latches. The windows below count from the rising edge at the block's registers, which follows the edge at the ``clk`` pin by the mean insertion delay of the clock tree (369 ps at SS and 214 ps at FF in run 05c).
+``clk`` and ``apb_pclk`` must come from one tester waveform, because chains cross between the two domains through lockup latches. The windows below count from the rising edge at the block's registers, which follows the edge at the ``clk`` pin by the mean insertion delay of the clock tree (348 ps at SS and 207 ps at FF in run 08, by sign-off's clock check).
 
 .. list-table:: Shift cycle of 10 ns
    :header-rows: 1
@@ -262,7 +262,7 @@ The kit's scan flops have only an inverted output (QN), so every flop passes the
 
 A lockup latch (``DLLx1_ASAP7_75t_R``) stands wherever a chain changes clock or skew group. Each clock gate's branch is a skew group, and so is the ungated part of each clock. The latch is clocked by the element before it and is transparent while that clock is low, so it holds the bit for the second half of the cycle.
 
-.. list-table:: Chains of run 05c
+.. list-table:: Chains of run 08
    :header-rows: 1
 
    * - Chain
@@ -297,7 +297,7 @@ A lockup latch (``DLLx1_ASAP7_75t_R``) stands wherever a chain changes clock or 
      - complement
    * - 5
      - 513
-     - 13
+     - 12
      - ``clk``, ``apb_pclk``, ``clk``
      - complement
    * - 6
@@ -307,8 +307,8 @@ A lockup latch (``DLLx1_ASAP7_75t_R``) stands wherever a chain changes clock or 
      - complement
    * - 7
      - 513
-     - 8
-     - ``clk``, ``apb_pclk``, ``clk``
+     - 6
+     - ``clk``
      - complement
    * - 8
      - 513
@@ -317,7 +317,7 @@ A lockup latch (``DLLx1_ASAP7_75t_R``) stands wherever a chain changes clock or 
      - complement
    * - 9
      - 513
-     - 3
+     - 4
      - ``clk``
      - complement
    * - 10
@@ -327,7 +327,7 @@ A lockup latch (``DLLx1_ASAP7_75t_R``) stands wherever a chain changes clock or 
      - complement
    * - 11
      - 512
-     - 4
+     - 5
      - ``clk``
      - true
    * - 12
@@ -337,7 +337,7 @@ A lockup latch (``DLLx1_ASAP7_75t_R``) stands wherever a chain changes clock or 
      - true
    * - 13
      - 512
-     - 4
+     - 3
      - ``clk``
      - true
    * - 14
@@ -351,14 +351,14 @@ A lockup latch (``DLLx1_ASAP7_75t_R``) stands wherever a chain changes clock or 
      - ``clk``
      - true
 
-In run 05c the chains hold 8,203 flops, 512 to 513 a chain (0.19% apart against the specification's 2%), with 111 lockup latches. One load takes 513 shift cycles, 5.13 us at 100 MHz. The shift simulation of the final netlist (``make scan-sim``) passes on all 16 chains, and the project's chain check traces every chain in the database and finds it equal to the chain file.
+In run 08 the chains hold 8,203 flops, 512 to 513 a chain (0.19% apart against the specification's 2%), with 109 lockup latches at 109 changes of clock or skew group. One load takes 513 shift cycles, 5.13 us at 100 MHz. The shift simulation of run 08's final netlist (``make scan-sim``) passes on all 16 chains, and the project's chain check traces every chain in run 08's database and finds it equal to the chain file.
 
 Flops off the chains
 ~~~~~~~~~~~~~~~~~~~~
 
-The TAP and the two reset synchronizers are kept off the chains, so that they keep control of test access during scan. Their flops are plain ``DFF`` cells, and every other flop is an ``SDF`` scan flop, so the count is that of the ``DFF`` cells in the netlist (``grep -cE '^\s*DFF' build/pd05c/6_final.v`` gives 153 for run 05c).
+The TAP and the two reset synchronizers are kept off the chains, so that they keep control of test access during scan. Their flops are plain ``DFF`` cells, and every other flop is an ``SDF`` scan flop, so the count is that of the ``DFF`` cells in the netlist (``grep -cE '^\s*DFF' build/pd/6_final.v`` gives 153 for run 08).
 
-.. list-table:: Flops off the chains in run 05c
+.. list-table:: Flops off the chains in run 08
    :header-rows: 1
 
    * - Flops

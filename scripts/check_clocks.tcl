@@ -17,10 +17,10 @@ read_parasitics_setup
 set spef [file rootname $database].spef
 if {[file exists $spef]} {
   read_spef $spef
-  puts "parasitics: $spef"
+  set wires "wires from $spef"
 } else {
   estimate_parasitics -placement
-  puts "parasitics: placement estimates"
+  set wires "wires estimated from placement"
 }
 if {abs([sta::time_ui_sta 1.0] - 1e-12) > 1e-15} {
   puts "FAIL  clocks: the session's time unit is not 1 ps"
@@ -84,7 +84,7 @@ proc latency {pin scene} {
   expr {($early + $late) / 2.0}
 }
 
-puts "database $database, func constraints with propagated clocks, wires estimated from placement"
+puts "database $database, func constraints with propagated clocks, $wires"
 puts "clk period [format %.0f $period] ps, [dict size $port_registers] port registers of [llength $inputs] inputs and [llength $outputs] outputs on the west and east edges, [llength $macro_pins] macro clock pins"
 set failures {}
 set macro_rows [dict create]
