@@ -561,5 +561,5 @@ Releases
      - Commit
      - State
    * - 1.0
-     - bb14c91
-     - signed off on the database of run 08 (SIGNOFF PASS with the release bars)
+     - 5672b22
+     - signed off on the database of run 08, whose flow files are those of this commit (SIGNOFF PASS with the release bars)

@@ -54,7 +54,7 @@ The RTL is frozen (see below), and the design is signed off: `signoff run signof
 
 ## Release 1.0
 
-Release 1.0 is the design of run 08, on which `signoff run signoff/skien_srr.toml --release` gives SIGNOFF PASS (29 passed). Its hand-off views were built from run 08's database by `make views` and read back by `make views-check`: the 12 sessions of four modes and three corners within 0.7 ps of sign-off's slacks, the models' port slacks within 2.1 ps of the netlist's, output hold aside, the shift of all 16 chains from the delivered chain file, and BIST through APB and the TAP with all ten macros passing.
+Release 1.0 is commit 5672b22 (tag `v1.0`), the design of run 08, on which `signoff run signoff/skien_srr.toml --release` gives SIGNOFF PASS (29 passed). Its hand-off views were built from run 08's database by `make views` and read back by `make views-check`: the 12 sessions of four modes and three corners within 0.7 ps of sign-off's slacks, the models' port slacks within 2.1 ps of the netlist's, output hold aside, the shift of all 16 chains from the delivered chain file, and BIST through APB and the TAP with all ten macros passing.
 
 ## RTL freeze
 
