@@ -92,6 +92,17 @@ The row was removed (commit bb14c91), and the release run on the same database (
 
 The own checks (``scan-sim``, ``xcheck``, ``ir-bist-window``, ``ir-bist``, ``checks``) passed, 5 of 5.
 
+Clean checkout
+--------------
+
+``make signoff THREADS=8`` in a fresh clone of commit bb14c91, with an empty build folder, ran every stage from synthesis in 8,422 s of stage time (about three hours with the sign-off run and own checks, beside other work on the machine) and ended::
+
+    SIGNOFF PASS skien_srr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    5 passed, 0 failed
+    signoff and own checks passed
+
+Every database from global routing to ``6_final.odb`` was byte for byte that of run 08 (compared with ``cmp``), and sign-off's figures line was the same. The two GDS files differ in 1,206 bytes, which were not examined further.
+
 Open
 ----
 

@@ -8,7 +8,7 @@ The picture is the routed design of run 08 (241.38 x 160.92 um): the macro row a
 
 ## Status
 
-The RTL is frozen (see below), and the design is signed off: `signoff run signoff/skien_srr.toml --release` gives SIGNOFF PASS on the database of run 08, and every own check passes on it (`runs/r08_eco_reroute.rst`). Run 08 is the flow of commit bb14c91. Its stages through detailed routing are those of run 07, whose input digests equal that commit's, and its ECO stage repaired the routed database and routed it again from its guides. The design is flat, so the requirements' rules for a hierarchy (flat timing across levels, an IR budget shared between levels) apply with one level. Figures at the macro pins, macro power and IR drop rest on the typical-only SRAM views and are estimates.
+The RTL is frozen (see below), and the design is signed off: `signoff run signoff/skien_srr.toml --release` gives SIGNOFF PASS on the database of run 08, and every own check passes on it (`runs/r08_eco_reroute.rst`). Run 08 is the flow of commit bb14c91. Its stages through detailed routing are those of run 07, whose input digests equal that commit's, and its ECO stage repaired the routed database and routed it again from its guides. `make signoff` from a clean checkout of bb14c91 gave the same databases byte for byte from global routing to the final stage, SIGNOFF PASS and all five own checks passing, in about three hours at 8 threads. The design is flat, so the requirements' rules for a hierarchy (flat timing across levels, an IR budget shared between levels) apply with one level. Figures at the macro pins, macro power and IR drop rest on the typical-only SRAM views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
