@@ -1,16 +1,41 @@
 SIGNOFF_OUT ?= build/signoff/full
 # --record renews runs/signoff.csv after a change that moves the figures
-SIGNOFF_FLAGS ?=
+SIGNOFF_FLAGS ?= --release
+ECO11_SIGNOFF_OUT ?= build/signoff/r11
+ECO11_SIGNOFF_FLAGS ?= --release
 
-.PHONY: signoff
+# the own checks of release 1.1 read its ECO database, chain file, netlist and sign-off runs
+ECO11_CHECKS = ODB=$(ECO11_PD)/7_final.odb CHAIN_FILE=$(ECO11_PD)/skien_srr_chains.txt \
+  NETLIST=$(ECO11_PD)/7_final.v CHAINS=$(ECO11_PD)/skien_srr_chains.txt GATESIM=build/scan_sim11 \
+  CHECKS_DIR=build/checks11 IR_DIR=build/ir11 DESIGN_JSON=$(ECO11_JSON) SIGNOFF_OUT=$(ECO11_SIGNOFF_OUT) \
+  IR_BIST_OUT=build/signoff/r11_bist_ir IR_BIST_CONFIG=signoff/skien_srr_r11_bist_ir.toml PD=$(ECO11_PD)
 
-# the whole level from a clean checkout to GDS, then the command, its BIST power and IR run and the
-# project's own checks; each part runs even when an earlier one fails, and make fails at the end if any did
-signoff: gds bumps
+.PHONY: signoff signoff-1.0 signoff-1.1
+
+# both releases from a clean checkout: release 1.0 to GDS, the command on it, its BIST power and IR
+# run and the project's own checks; then release 1.1's ECO on 1.0's database and the same again.
+# Each part runs even when an earlier one fails, and make fails at the end if any did.
+signoff:
+	@failed=""; \
+	$(MAKE) --no-print-directory signoff-1.0 || failed="$$failed 1.0"; \
+	$(MAKE) --no-print-directory signoff-1.1 || failed="$$failed 1.1"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
+	echo "releases 1.0 and 1.1: signoff and own checks passed"
+
+signoff-1.0: gds bumps
 	@failed=""; \
 	signoff run signoff/skien_srr.toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	for check in scan-sim xcheck ir-bist-window ir-bist checks; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
-	echo "signoff and own checks passed"
+	if [ -n "$$failed" ]; then echo "release 1.0 failed:$$failed"; exit 1; fi; \
+	echo "release 1.0: signoff and own checks passed"
+
+signoff-1.1: eco11-gds bumps
+	@failed=""; \
+	signoff run signoff/skien_srr_r11.toml --out $(ECO11_SIGNOFF_OUT) -j $(THREADS) $(ECO11_SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	for check in scan-sim xcheck ir-bist-window ir-bist checks; do \
+	  $(MAKE) --no-print-directory $$check $(ECO11_CHECKS) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "release 1.1 failed:$$failed"; exit 1; fi; \
+	echo "release 1.1: signoff and own checks passed"

@@ -1,0 +1,434 @@
+source flow/setup.tcl
+read_db $::env(ECO11_START)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc db_name {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
+proc new_net_name {name} {
+  if {[regexp {^_(\d+)_$} $name -> number]} {
+    return eco11_net_$number
+  }
+  db_name $name
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc output_net {inst pin} {
+  global block
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$inst getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# the skew group of a clock pin: its port and the first clock gate above it, as the stitch stage groups them
+proc skew_group {iterm} {
+  set net [$iterm getNet]
+  set gate ""
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set ports [$net getBTerms]
+    if {[llength $ports]} {
+      return [list [[lindex $ports 0] getName] $gate]
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    switch -regexp -- [[$inst getMaster] getName] {
+      {^ICG} {
+        if {$gate eq ""} {
+          set gate [$inst getName]
+        }
+        set net [[$inst findITerm CLK] getNet]
+      }
+      {^(BUF|HB|INV)} { set net [[$inst findITerm A] getNet] }
+      default { break }
+    }
+  }
+  error "no clock port above [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# edits
+set changed_nets [dict create]
+set new_cells {}
+set new_registers {}
+set reconnected {}
+set nets [dict create]
+
+proc reference_net {ref} {
+  global block nets changed_nets
+  if {[regexp {^start:(.*)$} $ref -> name]} {
+    set net [$block findNet [db_name $name]]
+    if {$net eq "NULL"} {
+      error "no net $name in the start"
+    }
+    dict set changed_nets [$net getName] 1
+    return $net
+  }
+  if {![regexp {^new:(.*)$} $ref -> name]} {
+    error "unparsed reference $ref"
+  }
+  if {![dict exists $nets $name]} {
+    set db [new_net_name $name]
+    if {[$block findNet $db] ne "NULL"} {
+      error "net $db exists in the start"
+    }
+    dict set nets $name [odb::dbNet_create $block $db]
+    dict set changed_nets $db 1
+  }
+  dict get $nets $name
+}
+
+set siblings [dict create]
+set edits [open $::env(ECO11_EDITS)]
+while {[gets $edits line] >= 0} {
+  if {[string match "#*" $line] || $line eq ""} continue
+  set fields [split $line \t]
+  switch -- [lindex $fields 0] {
+    register {
+      dict set siblings [lindex $fields 1] [lindex $fields 2]
+    }
+    cell {
+      lassign $fields kind name master_name
+      set is_register [dict exists $siblings $name]
+      if {$is_register} {
+        if {![regexp {^DFF(H|L)QNx(\d)_ASAP7_75t_(L|R|SL)$} $master_name -> edge drive flavour]} {
+          error "new register $name is a $master_name"
+        }
+        set master_name SDF${edge}x${drive}_ASAP7_75t_${flavour}
+        set inst_name [db_name $name]
+      } else {
+        regexp {^_?(.*?)_?$} $name -> number
+        set inst_name eco11_cell_$number
+      }
+      set master [[ord::get_db] findMaster $master_name]
+      if {$master eq "NULL"} {
+        error "no master $master_name"
+      }
+      if {[$block findInst $inst_name] ne "NULL"} {
+        error "instance $inst_name exists in the start"
+      }
+      set inst [odb::dbInst_create $block $master $inst_name]
+      lappend new_cells $inst
+      foreach connection [lrange $fields 3 end] {
+        if {![regexp {^([A-Za-z0-9_]+)=(.*)$} $connection -> pin ref]} {
+          error "unparsed connection $connection of $name"
+        }
+        if {$ref eq ""} continue
+        [$inst findITerm $pin] connect [reference_net $ref]
+      }
+      if {$is_register} {
+        set sibling [$block findInst [db_name [dict get $siblings $name]]]
+        if {$sibling eq "NULL"} {
+          error "no sibling [dict get $siblings $name] in the start"
+        }
+        foreach pin {CLK SE} {
+          set net [[$sibling findITerm $pin] getNet]
+          [$inst findITerm $pin] connect $net
+          dict set changed_nets [$net getName] 1
+        }
+        lappend new_registers [list $inst $sibling]
+      }
+    }
+    reconnect {
+      lassign $fields kind name pin ref
+      set inst [$block findInst [db_name $name]]
+      if {$inst eq "NULL"} {
+        error "no register $name in the start"
+      }
+      set iterm [$inst findITerm $pin]
+      dict set changed_nets [[$iterm getNet] getName] 1
+      $iterm disconnect
+      $iterm connect [reference_net $ref]
+      lappend reconnected $name
+    }
+    reused {}
+    default {
+      error "unparsed edit line: $line"
+    }
+  }
+}
+close $edits
+puts "eco: [llength $new_cells] cells added, [llength $new_registers] of them registers, [llength $reconnected] registers reconnected"
+
+# gates of the start that the edit left without loads stay placed and connected at their inputs
+set unloaded {}
+foreach name [dict keys $changed_nets] {
+  set net [$block findNet $name]
+  if {[llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1 && [driver_of $net] ne ""} {
+    lappend unloaded [[[driver_of $net] getInst] getName]
+  }
+}
+puts "eco: [llength $unloaded] gates of the start lost their last load: [lsort $unloaded]"
+
+# fill out
+set fill {}
+foreach inst [$block getInsts] {
+  if {[string match FILLER_* [$inst getName]]} {
+    lappend fill [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+    odb::dbInst_destroy $inst
+  }
+}
+puts "eco: [llength $fill] fill cells taken out"
+
+# first places
+# A register starts at its clock leaf's driver, so that it lands within reach of the leaf. A gate starts
+# at the mean of the placed cells that it connects to, and the copy settles over a few rounds.
+set leaf_drivers [dict create]
+foreach pair $new_registers {
+  lassign $pair inst sibling
+  set leaf [[$sibling findITerm CLK] getNet]
+  set driver [[driver_of $leaf] getInst]
+  dict set leaf_drivers [$inst getName] $driver
+  $inst setLocation {*}[center $driver]
+  $inst setPlacementStatus PLACED
+}
+foreach inst $new_cells {
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    $inst setLocation {*}[center [lindex [lindex $new_registers 0] 1]]
+  }
+}
+set registers [lmap pair $new_registers {lindex $pair 0}]
+for {set round 0} {$round < 20} {incr round} {
+  foreach inst $new_cells {
+    if {$inst in $registers} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {$other_inst eq $inst} continue
+        lassign [center $other_inst] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs]} {
+      set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+      set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
+# legalize the new cells alone
+set held {}
+foreach inst [$block getInsts] {
+  if {$inst in $new_cells} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+set moved 0.0
+foreach inst $new_cells {
+  $inst setPlacementStatus PLACED
+}
+foreach name [dict keys $leaf_drivers] {
+  set inst [$block findInst $name]
+  lassign [center $inst] x y
+  lassign [center [dict get $leaf_drivers $name]] leaf_x leaf_y
+  set distance [expr {hypot($x - $leaf_x, $y - $leaf_y) / $dbu}]
+  puts [format "eco: %s %.1f um from its leaf driver %s" $name $distance [[dict get $leaf_drivers $name] getName]]
+  if {$distance > 10.0} {
+    error "$name lies [format %.1f $distance] um from its clock leaf driver"
+  }
+}
+
+# fill back where no new cell lies
+set boxes [lmap inst $new_cells {$inst getBBox}]
+set replaced {}
+foreach record $fill {
+  lassign $record name master_name x y orient status
+  set master [[ord::get_db] findMaster $master_name]
+  set x1 [expr {$x + [$master getWidth]}]
+  set y1 [expr {$y + [$master getHeight]}]
+  set overlap 0
+  foreach box $boxes {
+    if {$x < [$box xMax] && $x1 > [$box xMin] && $y < [$box yMax] && $y1 > [$box yMin]} {
+      set overlap 1
+      break
+    }
+  }
+  if {$overlap} {
+    lappend replaced $name
+    continue
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus $status
+}
+puts "eco: [llength $replaced] fill cells replaced by new cells"
+set channel [open $pd/eco11_fill_replaced.txt w]
+puts $channel [join [lsort $replaced] \n]
+close $channel
+
+# scan
+# Each new group of registers enters a chain between two flops of its own skew group, nearest first,
+# so that a synchronizer's first stage sits directly ahead of its second stage and no lockup is needed.
+set chains [dict create]
+set header {}
+set stream [open $::env(ECO11_CHAINS_IN)]
+while {[gets $stream line] >= 0} {
+  if {[string match "#*" $line]} {
+    lappend header $line
+    continue
+  }
+  lassign $line chain position name clock inverted
+  dict lappend chains $chain [list $position $name $clock $inverted]
+}
+close $stream
+
+set groups [dict create]
+foreach pair $new_registers {
+  lassign $pair inst sibling
+  dict lappend groups [skew_group [$inst findITerm CLK]] $inst
+}
+dict for {group members} $groups {
+  # synchronizer stages in order, first stage ahead of its second
+  set members [lsort -command {apply {{a b} {
+    set order {stage_first data_out}
+    set rank_a [expr {[string match *stage_first* [$a getName]] ? 0 : [string match *.data_out* [$a getName]] ? 1 : 2}]
+    set rank_b [expr {[string match *stage_first* [$b getName]] ? 0 : [string match *.data_out* [$b getName]] ? 1 : 2}]
+    if {$rank_a != $rank_b} { return [expr {$rank_a - $rank_b}] }
+    string compare [$a getName] [$b getName]
+  }}} $members]
+  set ordered {}
+  foreach inst $members {
+    if {$inst in $ordered} continue
+    lappend ordered $inst
+    if {[regexp {^(.*)\.stage_first(.*)\$_DFF_P_$} [$inst getName] -> stem bit]} {
+      set second [$block findInst "$stem.data_out$bit\$_DFF_P_"]
+      if {$second eq "NULL" || $second ni $members} {
+        error "no second stage beside [$inst getName]"
+      }
+      lappend ordered $second
+    }
+  }
+  set members $ordered
+  lassign [center [lindex $members 0]] group_x group_y
+  set best ""
+  dict for {chain elements} $chains {
+    for {set index 0} {$index + 1 < [llength $elements]} {incr index} {
+      set pair_ok 1
+      foreach element [lrange $elements $index [expr {$index + 1}]] {
+        if {![string is integer [lindex $element 0]]} {
+          set pair_ok 0
+          break
+        }
+        set inst [$block findInst [db_name [lindex $element 1]]]
+        if {$inst eq "NULL" || ![string match SDF* [[$inst getMaster] getName]] || [skew_group [$inst findITerm CLK]] ne $group} {
+          set pair_ok 0
+          break
+        }
+      }
+      if {!$pair_ok} continue
+      lassign [center [$block findInst [db_name [lindex [lindex $elements $index] 1]]]] x y
+      set flops [llength [lsearch -all -regexp [lmap element $elements {lindex $element 0}] {^[0-9]+$}]]
+      set cost [expr {hypot($x - $group_x, $y - $group_y) + 10.0 * $dbu * $flops}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $chain $index]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no chain segment in skew group $group"
+  }
+  lassign $best cost chain index
+  set elements [dict get $chains $chain]
+  set after [$block findInst [db_name [lindex [lindex $elements [expr {$index + 1}]] 1]]]
+  set scan_in [$after findITerm SI]
+  set net [$scan_in getNet]
+  dict set changed_nets [$net getName] 1
+  $scan_in disconnect
+  foreach inst $members {
+    [$inst findITerm SI] connect $net
+    set net [output_net $inst QN]
+  }
+  $scan_in connect $net
+  set inverted [lindex [lindex $elements $index] 3]
+  set inserted {}
+  foreach inst $members {
+    set inverted [expr {!$inverted}]
+    lappend inserted [list 0 [string map {\\[ [ \\] ]} [$inst getName]] [lindex $group 0] $inverted]
+  }
+  set flip [expr {[llength $members] % 2}]
+  set tail [lmap element [lrange $elements [expr {$index + 1}] end] {
+    lassign $element position name clock inverted
+    list $position $name $clock [expr {$inverted ^ $flip}]
+  }]
+  dict set chains $chain [concat [lrange $elements 0 $index] $inserted $tail]
+  puts "eco: [llength $members] registers of $group enter chain $chain after [lindex [lindex $elements $index] 1]"
+}
+
+set stream [open $pd/skien_srr_chains.txt w]
+puts $stream "# generated by flow/eco11.tcl from the chains of release 1.0"
+foreach line [lrange $header 1 end] {
+  puts $stream $line
+}
+set lengths {}
+foreach chain [lsort -integer [dict keys $chains]] {
+  set flops 0
+  foreach element [dict get $chains $chain] {
+    lassign $element position name clock inverted
+    if {[string is integer $position]} {
+      set position $flops
+      incr flops
+    }
+    puts $stream "$chain $position $name $clock $inverted"
+  }
+  lappend lengths $flops
+}
+close $stream
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest [tcl::mathfunc::max {*}$lengths]
+set spread [expr {100.0 * ($longest - $shortest) / $longest}]
+puts [format "eco: chains of %d to %d flops (%.2f%% apart)" $shortest $longest $spread]
+if {$spread > 2.0} {
+  error "the chains are more than 2% apart"
+}
+
+# nets to route
+global_connect
+set routed {}
+foreach name [lsort [dict keys $changed_nets]] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  lappend routed $name
+}
+set channel [open $pd/eco11_nets.txt w]
+puts $channel [join $routed \n]
+close $channel
+puts "eco: [llength $routed] nets to route"
+
+check_placement
+write_db $pd/7_1_cone.odb
