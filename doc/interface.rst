@@ -3,6 +3,30 @@ Skien-SRR interface
 
 Skien-SRR is reached through six valid/ready data ports, an APB register file, an IEEE 1149.1 test access port and the scan pins. This document gives every port, every field and every register, and the outcome wherever two requests meet on one address or resource. It is the reference for the testbench and for firmware.
 
+Revisions
+---------
+
+Revision 1.1 changes the register file and the TAP and leaves every other port, field and timing as in revision 1.0. Rows and rules that differ are marked with their revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Revision 1.0
+     - Revision 1.1
+   * - ``ID``
+     - 0x5352_0100
+     - 0x5352_0101
+   * - ``IRQ_STATUS``
+     - bits 2:0
+     - bits 3:0, with bit 3 backend_error (see Backend error interrupt)
+   * - ``IRQ_ENABLE``
+     - bits 2:0
+     - bits 3:0
+   * - ``IDCODE``
+     - 0x1535_2001 (version 1)
+     - 0x2535_2001 (version 2)
+
 Conventions
 -----------
 
@@ -348,7 +372,7 @@ The register file is an APB completer. Addresses are byte addresses of 32-bit wo
      - ``ID``
      - RO
      - APB
-     - 0x5352_0100
+     - 0x5352_0101 (1.1), 0x5352_0100 (1.0)
    * - 0x004
      - ``CONTROL``
      - WO
@@ -363,12 +387,12 @@ The register file is an APB completer. Addresses are byte addresses of 32-bit wo
      - ``IRQ_STATUS``
      - RW1C
      - APB
-     - bit 0 stray: a stray completion was dropped; bit 1 bist_done: a BIST run ended; bit 2 start_ignored: a BIST start was ignored
+     - bit 0 stray: a stray completion was dropped; bit 1 bist_done: a BIST run ended; bit 2 start_ignored: a BIST start was ignored; bit 3 backend_error (1.1): a read completion with status backend error was transferred
    * - 0x010
      - ``IRQ_ENABLE``
      - RW
      - APB
-     - bits 2:0, enables for the bits of ``IRQ_STATUS``; ``apb_irq`` is high while any enabled status bit is set
+     - bits 3:0 (1.1; bits 2:0 in 1.0), enables for the bits of ``IRQ_STATUS``; ``apb_irq`` is high while any enabled status bit is set
    * - 0x014
      - ``BIST_CONTROL``
      - WO
@@ -412,6 +436,59 @@ The register file is an APB completer. Addresses are byte addresses of 32-bit wo
 
 Counters are 32 bits wide and wrap. A counter read returns a value that the counter held in some ``clk`` cycle between the start of the APB access and its completion.
 
+Backend error interrupt
+-----------------------
+
+Revision 1.1 sets ``IRQ_STATUS`` bit 3 on read completions with status backend error. The event is taken at the handshake of the completion port and crosses from ``clk`` to ``apb_pclk`` through a four-phase request and acknowledge handshake, with two-flop synchronizers on the request and on the acknowledge. Bits 0 to 2 cross in the same way, each bit with a handshake of its own, so events of different bits never wait for one another.
+
+The rules below count rising edges of the port clocks. Edge *k* after an instant is the *k*-th rising edge of the named clock later than that instant, and an edge at the same instant is not counted. The counts are exact for the RTL and for a netlist simulated without timing. In silicon the first flop of a synchronizer can take a change that arrives shortly before an edge only at the next edge, and the windows of rules 4 to 7 allow for this.
+
+#. An event is a read completion transferred on the completion port (``cpl_valid`` and ``cpl_ready`` high at a rising edge of ``clk``) with status 3. Completions with status 0, 1 or 2 never set bit 3. Bit 3 records that events occurred and does not count them, so several events before a clear set it once, and every event after a clear sets it again.
+
+#. Events cross in deliveries, one at a time. When no delivery is in progress, an event starts one at the ``clk`` edge of its transfer. Events that arrive while a delivery is in progress wait, and together they start one delivery at the ``clk`` edge at which the current one ends. An event transferred at that edge joins the new delivery. A delivery that starts at ``clk`` edge S takes these steps:
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Step
+        - Edge
+      * - request raised
+        - S
+      * - ``IRQ_STATUS[3]`` set
+        - E, ``apb_pclk`` edge 3 after S
+      * - request lowered
+        - L, ``clk`` edge 3 after E
+      * - acknowledge lowered
+        - M, ``apb_pclk`` edge 3 after L
+      * - delivery ends
+        - ``clk`` edge 3 after M
+
+#. A read of ``IRQ_STATUS`` returns bit 3 set when its setup phase begins at edge E or later, until the bit is cleared. ``apb_irq`` is registered and follows ``IRQ_STATUS`` and ``IRQ_ENABLE`` one edge later. It rises at ``apb_pclk`` edge E+1 when ``IRQ_ENABLE[3]`` is set.
+
+#. With the specified clocks, four ``clk`` periods (4.7 ns) are shorter than one ``apb_pclk`` period. L then falls in the ``apb_pclk`` cycle that begins at E, M is ``apb_pclk`` edge 6 after S, and the next delivery starts before edge 7 after S. For an event transferred while no delivery is in progress, E is ``apb_pclk`` edge 3 after the transfer. A read whose setup phase begins at that edge returns bit 3 set, and ``apb_irq`` rises at edge 4. An event that has to wait has E at ``apb_pclk`` edge 9 after its transfer at the latest, and ``apb_irq`` rises by edge 10. The wait shows only when bit 3 is cleared between the two deliveries, because the earlier delivery sets it too. In silicon the edges are 4 (``apb_irq`` 5) and 12 (``apb_irq`` 13) at the latest. For any ratio of the clocks, E comes at the latest after counting from the transfer three ``apb_pclk`` edges, three ``clk`` edges, three ``apb_pclk`` edges, three ``clk`` edges and three ``apb_pclk`` edges, each count beginning after the last edge of the count before.
+
+#. A write to ``IRQ_STATUS`` takes effect at the ``apb_pclk`` edge at which ``apb_pready`` rises for it (W), which ends its setup phase. A write of 1 to bit 3 clears the bit as set at any edge before W. A set at W or later is kept, so the write never clears an event whose delivery sets the bit at W or later, even one that was transferred earlier and is still waiting. Counting ``apb_pclk`` cycles back from the access phase, with the setup phase as the first cycle, the outcome depends on the cycle in which the delivery starts:
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Delivery starts in
+        - Bit 3 after the write
+      * - cycles 1 to 3, the access phase or later
+        - set
+      * - cycle 4
+        - either set or clear
+      * - cycle 5 or earlier
+        - clear
+
+   The RTL clears the bit for a delivery that starts in cycle 4.
+
+#. When ``rst_n`` is asserted alone, at its minimum length or longer, ``clk`` edges are counted from its fall. ``cpl_valid`` is low from ``clk`` edge 4, so edge 4 is the last at which a completion can be transferred. At ``clk`` edge 5 the ``clk`` side of the crossing is cleared. A delivery is kept when at least two ``apb_pclk`` edges lie after its start and before ``clk`` edge 5. Any other delivery, and every event that is still waiting at ``clk`` edge 5, may be lost. The RTL loses a delivery exactly when no ``apb_pclk`` edge lies after its start up to and including ``clk`` edge 5. A completion transferred at ``clk`` edge 4 is therefore lost unless an ``apb_pclk`` edge comes within the next ``clk`` period. ``rst_n`` changes neither ``IRQ_STATUS`` nor ``IRQ_ENABLE``, and no completion is transferred after the reset until the tag sweep has ended and a new command has completed.
+
+#. When ``apb_presetn`` is asserted alone, at its minimum length or longer, ``IRQ_STATUS`` and ``IRQ_ENABLE`` are held clear from ``apb_pclk`` edge 5 after the fall of ``apb_presetn`` up to and including edge 4 after its rise, and ``apb_irq`` is low from edge 4 after the fall. A delivery whose E is edge 4 after the rise or earlier is lost, and one whose E is edge 5 after the rise or later sets bit 3. Deliveries go on while ``apb_presetn`` is asserted, so the reset neither holds nor repeats an event. Counted from the rise, a delivery that starts before ``apb_pclk`` edge 1 is lost, one that starts at edge 3 or later is kept, and one that starts in between may be either. The RTL keeps exactly the deliveries that start at edge 2 or later. ``IRQ_ENABLE`` reads zero after the reset, so ``apb_irq`` stays low until firmware sets it again.
+
+#. When ``rst_n`` and ``apb_presetn`` are both asserted, an event is kept only when rules 6 and 7 both keep it.
+
 BIST
 ----
 
@@ -446,7 +523,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. ``jtag_trst_n`` c
      - Data register
    * - ``IDCODE``
      - 0001
-     - 32 bits, 0x1535_2001 (version 1, part 0x5352, manufacturer field 0x000 for the chip top to assign)
+     - 32 bits, 0x2535_2001 in 1.1 (version 2) and 0x1535_2001 in 1.0 (version 1), part 0x5352, manufacturer field 0x000 for the chip top to assign
    * - ``BIST``
      - 1000
      - 24 bits, below
@@ -535,5 +612,9 @@ Ordering where requests meet
      - In the same ``clk`` cycle the TAP start wins. A start during a pending or running BIST is ignored and sets the sticky flag.
    * - an APB counter read and counting
      - The value is a snapshot from one ``clk`` cycle within the access.
+   * - a backend-error completion and a write of 1 to ``IRQ_STATUS[3]`` (1.1)
+     - The write clears the events whose delivery set the bit before the write took effect, as rule 5 of the backend error interrupt gives, with one ``apb_pclk`` cycle in which either outcome is allowed.
+   * - a backend-error completion and a reset (1.1)
+     - Rules 6 to 8 of the backend error interrupt give the windows in which the event may be lost.
    * - a stray completion and a new command
      - A completion that names a context that is free is dropped. A completion that arrives after the context has been reused is indistinguishable from a real one, which is why the backend must complete every sub-read exactly once and be reset with ``rst_n``.

@@ -111,7 +111,7 @@ The instruction register is 4 bits long and captures 0101. ``jtag_trst_n`` and T
    * - ``IDCODE``
      - 0001
      - 32 bits
-     - 0x1535_2001
+     - 0x2535_2001 (1.1), 0x1535_2001 (1.0)
    * - ``BIST``
      - 1000
      - 24 bits
@@ -121,7 +121,7 @@ The instruction register is 4 bits long and captures 0101. ``jtag_trst_n`` and T
      - 1 bit
      - 0
 
-The ``IDCODE`` value holds version 1 (bits 31:28), part number 0x5352 (bits 27:12), manufacturer field 0x000 (bits 11:1) and bit 0 set. The manufacturer field is left for the chip top.
+The ``IDCODE`` value holds the version (bits 31:28, 2 in revision 1.1 and 1 in revision 1.0), part number 0x5352 (bits 27:12), manufacturer field 0x000 (bits 11:1) and bit 0 set. The manufacturer field is left for the chip top.
 
 Every scan starts and ends in Run-Test/Idle. Bits are shifted least significant bit first. ``jtag_tms`` and ``jtag_tdi`` are sampled on the rising edge of ``jtag_tck`` and may change from that edge until 18 ns after it. ``jtag_tdo`` changes on the falling edge and is valid 2 ns after it, so the tester samples it on the next rising edge. ``jtag_tdo_en`` is high while the controller is in Shift-IR or Shift-DR.
 
@@ -143,7 +143,7 @@ Every scan starts and ends in Run-Test/Idle. Bits are shifted least significant 
 
 The data register shifts out the value captured at Capture-DR and takes the shifted-in value at Update-DR. A run is started and polled as follows:
 
-#. Optionally scan the data register while ``IDCODE`` is selected and compare it with 0x1535_2001, leaving out bits 11:1.
+#. Optionally scan the data register while ``IDCODE`` is selected and compare it with 0x2535_2001 (0x1535_2001 for revision 1.0), leaving out bits 11:1.
 #. Scan ``1000`` into the instruction register.
 #. Scan 0x001FF9 into the ``BIST`` register. This sets the start bit with all ten macros in the mask. The start is requested at Update-DR.
 #. Scan 0x000000 to poll, which starts nothing. Repeat until a capture shows done set and running or pending clear.
@@ -156,7 +156,7 @@ Through APB
 
 ``BIST_CONTROL`` and ``BIST_STATUS`` live in the ``clk`` domain. Every access to them crosses the clocks and holds ``apb_pready`` low meanwhile, typically four to six ``apb_pclk`` cycles, so the tester must wait for ``apb_pready`` on every access.
 
-#. Optionally read ``ID`` (0x000) and compare it with 0x5352_0100.
+#. Optionally read ``ID`` (0x000) and compare it with 0x5352_0101 (0x5352_0100 for revision 1.0).
 #. Optionally write 0x2 to ``IRQ_ENABLE`` (0x010), so that ``apb_irq`` rises when the run ends.
 #. Write 0x8000_03FF to ``BIST_CONTROL``. This sets the start bit with all ten macros in the mask.
 #. Read ``BIST_STATUS`` until done reads 1 and running or pending reads 0. With the interrupt enabled, the tester can instead wait for ``apb_irq`` and read ``BIST_STATUS`` once.

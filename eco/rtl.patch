@@ -12,7 +12,7 @@
      .tap_mask(tap_mask)
    );
  
-+  // revision 1.1: a read completion transferred on the completion port with status backend error
++  // backend-error completions
 +  assign backend_error = cpl_valid & cpl_ready & (cpl_data[CPL_STATUS_LSB +: 2] == STATUS_BACKEND);
 +
    // registers
@@ -32,10 +32,9 @@
    parameter int MACRO_TAG = 8;
    parameter int MACRO_CONTEXT = 9;
  
--  // identification
+   // identification
 -  parameter logic [31:0] ID_VALUE = 32'h5352_0100;
 -  parameter logic [31:0] IDCODE_VALUE = 32'h1535_2001;
-+  // identification; revision 1.1: ID 0x5352_0101, IDCODE version field (bits 31:28) 2
 +  parameter logic [31:0] ID_VALUE = 32'h5352_0101;
 +  parameter logic [31:0] IDCODE_VALUE = 32'h2535_2001;
  
@@ -93,7 +92,7 @@
    );
  
 -  assign event_now = {bist_ignored_event, bist_done_event, stray};
-+  // revision 1.1 adds bit 3, a read completion with status backend error, on the stray event's handshake
++  // bit 3 takes backend-error completions
 +  assign event_now = {backend_error, bist_ignored_event, bist_done_event, stray};
    assign event_raise = ~event_request & ~event_acknowledge_clk & (event_pending | event_now);
    assign event_lower = event_request & event_acknowledge_clk;

@@ -430,5 +430,9 @@ puts $channel [join $routed \n]
 close $channel
 puts "eco: [llength $routed] nets to route"
 
+# access points for the new cells, which the router of the next stage needs before it holds anything
+set_routing_layers -signal M2-M7 -clock M4-M7
+pin_access
+
 check_placement
 write_db $pd/7_1_cone.odb

@@ -1,4 +1,6 @@
 CI_CONFIG := signoff/skien_srr.toml
+# the function checks judge release 1.1's patched sources; the flow through placement stays release 1.0's
+CI_FUNCTION_CONFIG := signoff/skien_srr_r11.toml
 CI_PLACED := $(PD)/3_stitch.odb
 CI_FUNCTION_THREADS := 6
 CI_FLOW_THREADS := 8
@@ -36,8 +38,8 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-ci-function:
-	signoff run $(CI_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(CI_FUNCTION_THREADS)
+ci-function: eco11-src
+	signoff run $(CI_FUNCTION_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(CI_FUNCTION_THREADS)
 
 ci-place:
 	$(MAKE) --no-print-directory stitch THREADS=$(CI_FLOW_THREADS)

@@ -35,15 +35,41 @@ views: gds
 views-only: $(VIEW_FILES)
 	@ls -l $(VIEW_FILES)
 
+# release 1.1
+# The same rules run in a make of their own, on the ECO database, its layout, chain file, sign-off
+# report and patched testbench.
+VIEWS11_DIR ?= build/views11
+VIEWS11_DB ?= $(ECO11_PD)/7_final.odb
+VIEWS11_GDS ?= $(ECO11_PD)/7_final.gds
+VIEWS11_CHAINS ?= $(ECO11_PD)/skien_srr_chains.txt
+VIEWS11_SIGNOFF_REPORT ?= $(ECO11_SIGNOFF_OUT)/report.json
+VIEWS11_DESIGN_JSON ?= $(ECO11_JSON)
+VIEWS11 = VIEWS_DIR=$(VIEWS11_DIR) VIEWS_LOGS=$(VIEWS11_DIR)_logs VIEWS_CHECK=$(VIEWS11_DIR)_check \
+  VIEWS_DB=$(VIEWS11_DB) VIEWS_GDS=$(VIEWS11_GDS) VIEWS_CHAINS=$(VIEWS11_CHAINS) \
+  VIEWS_SIGNOFF_REPORT=$(VIEWS11_SIGNOFF_REPORT) DESIGN_JSON=$(VIEWS11_DESIGN_JSON)
+
+.PHONY: views11 views11-only views11-check
+
+views11: eco11-gds
+	@$(MAKE) --no-print-directory views11-only
+
+views11-only:
+	@$(MAKE) --no-print-directory views-only $(VIEWS11)
+
+views11-check:
+	@$(MAKE) --no-print-directory views-check $(VIEWS11)
+
 $(VIEWS_LIBERTY)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
 	@mkdir -p $(@D)
 	grep -q '$(VIEWS_GATE_CONDITION)' $<
 	sed '/$(VIEWS_GATE_CONDITION)/d' $< > $@.part && mv $@.part $@
 
-$(VIEW).gds: $(VIEWS_GDS)
+# KLayout stamps the library and every cell with the time of streaming, so two builds of one DEF differ
+# in those dates alone. The copy sets them to zero, which makes it the same bytes on every build.
+$(VIEW).gds: $(VIEWS_GDS) scripts/gds_timestamps.py
 	@mkdir -p $(@D)
 	test -s $<
-	cp $< $@.part && mv $@.part $@
+	$(PYTHON_EXE) scripts/gds_timestamps.py $< $@.part && mv $@.part $@
 
 $(VIEW).lef: $(VIEWS_DB) flow/views_lef.tcl $(VIEWS_SETUP) flow/setup.tcl
 	@mkdir -p $(@D) $(VIEWS_LOGS)

@@ -13,8 +13,6 @@ gds = "build/eco11/pd/7_final.gds"
 [frozen]
 start = "build/pd/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = []
-reason = "filler cells that the ECO's new cells replace"
 
 # modes
 [[mode]]
