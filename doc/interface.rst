@@ -483,7 +483,7 @@ The rules below count rising edges of the port clocks. Edge *k* after an instant
 
    The RTL clears the bit for a delivery that starts in cycle 4.
 
-#. When ``rst_n`` is asserted alone, at its minimum length or longer, ``clk`` edges are counted from its fall. ``cpl_valid`` is low from ``clk`` edge 4, so edge 4 is the last at which a completion can be transferred. At ``clk`` edge 5 the ``clk`` side of the crossing is cleared. A delivery is kept when at least two ``apb_pclk`` edges lie after its start and before ``clk`` edge 5. Any other delivery, and every event that is still waiting at ``clk`` edge 5, may be lost. The RTL loses a delivery exactly when no ``apb_pclk`` edge lies after its start up to and including ``clk`` edge 5. A completion transferred at ``clk`` edge 4 is therefore lost unless an ``apb_pclk`` edge comes within the next ``clk`` period. ``rst_n`` changes neither ``IRQ_STATUS`` nor ``IRQ_ENABLE``, and no completion is transferred after the reset until the tag sweep has ended and a new command has completed.
+#. When ``rst_n`` is asserted alone, at its minimum length or longer, ``clk`` edges are counted from its fall. ``cpl_valid`` is low after ``clk`` edge 4, so edge 4 is the last at which a completion can be transferred. At ``clk`` edge 5 the ``clk`` side of the crossing is cleared. A delivery is kept when at least two ``apb_pclk`` edges lie after its start and before ``clk`` edge 5. Any other delivery, and every event that is still waiting at ``clk`` edge 5, may be lost. The RTL loses a delivery exactly when no ``apb_pclk`` edge lies after its start up to and including ``clk`` edge 5. A completion transferred at ``clk`` edge 4 is therefore lost unless an ``apb_pclk`` edge comes within the next ``clk`` period. ``rst_n`` changes neither ``IRQ_STATUS`` nor ``IRQ_ENABLE``, and no completion is transferred after the reset until the tag sweep has ended and a new command has completed.
 
 #. When ``apb_presetn`` is asserted alone, at its minimum length or longer, ``IRQ_STATUS`` and ``IRQ_ENABLE`` are held clear from ``apb_pclk`` edge 5 after the fall of ``apb_presetn`` up to and including edge 4 after its rise, and ``apb_irq`` is low from edge 4 after the fall. A delivery whose E is edge 4 after the rise or earlier is lost, and one whose E is edge 5 after the rise or later sets bit 3. Deliveries go on while ``apb_presetn`` is asserted, so the reset neither holds nor repeats an event. Counted from the rise, a delivery that starts before ``apb_pclk`` edge 1 is lost, one that starts at edge 3 or later is kept, and one that starts in between may be either. The RTL keeps exactly the deliveries that start at edge 2 or later. ``IRQ_ENABLE`` reads zero after the reset, so ``apb_irq`` stays low until firmware sets it again.
 

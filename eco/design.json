@@ -73,7 +73,8 @@
       "+test=bist_tap",
       "+test=resets +part=apb",
       "+test=resets +part=tap",
-      "+test=cases"
+      "+test=cases",
+      "+test=irq"
     ]
   },
   "spec": "doc/spec.rst",
