@@ -178,6 +178,16 @@ foreach name [dict keys $changed_nets] {
 }
 puts "eco: [llength $unloaded] gates of the start lost their last load: [lsort $unloaded]"
 
+# their output nets hold the driver alone, which the router cannot take, so the outputs are left open
+foreach name [lsort [dict keys $changed_nets]] {
+  set net [$block findNet $name]
+  if {[llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1 && [driver_of $net] ne ""} {
+    [driver_of $net] disconnect
+    odb::dbNet_destroy $net
+    dict unset changed_nets $name
+  }
+}
+
 # fill out
 set fill {}
 foreach inst [$block getInsts] {

@@ -48,11 +48,24 @@ eco11-cone: eco11-synth final
 	  ECO11_START=$(PD)/6_final.odb ECO11_EDITS=$(ECO11_PD)/edits.tsv ECO11_CHAINS_IN=$(PD)/skien_srr_chains.txt \
 	    $(ECO11_OPENROAD) -log $(ECO11_PD)/logs/7_1_cone.log flow/eco11.tcl)
 
-# the changed nets alone, every other net held as it was routed in 1.0
+# The changed nets alone, every other net held as it was routed in 1.0. A held wire that crosses a new
+# cell's pin leaves a marker that this router cannot clear, so such nets join the list for the next of
+# at most ECO11_ROUTE_ATTEMPTS attempts; each attempt's list and report stay in reports/.
+ECO11_ROUTE_ATTEMPTS ?= 3
+
 eco11-route: eco11-cone
 	$(call stage_run,$(ECO11_PD)/7_2_route.odb,$(FLOW_SETUP) flow/eco11_route.tcl $(ECO11_PD)/7_1_cone.odb $(ECO11_PD)/eco11_nets.txt,\
-	  ECO_ROUTE_IN=$(ECO11_PD)/7_1_cone.odb ECO_ROUTE_NETS=$(ECO11_PD)/eco11_nets.txt ECO_ROUTE_OUT=$(ECO11_PD)/7_2_route.odb \
-	    ECO_ROUTE_REPORT=$(ECO11_PD)/reports/7_2_route.txt $(ECO11_OPENROAD) -log $(ECO11_PD)/logs/7_2_route.log flow/eco11_route.tcl)
+	  cp $(ECO11_PD)/eco11_nets.txt $(ECO11_PD)/reports/7_2_route_1_nets.txt && \
+	  for attempt in $$(seq 1 $(ECO11_ROUTE_ATTEMPTS)); do \
+	    stem=$(ECO11_PD)/reports/7_2_route_$$attempt; \
+	    if ECO_ROUTE_IN=$(ECO11_PD)/7_1_cone.odb ECO_ROUTE_NETS=$${stem}_nets.txt ECO_ROUTE_OUT=$(ECO11_PD)/7_2_route.odb \
+	      ECO_ROUTE_REPORT=$$stem.txt $(ECO11_OPENROAD) -log $(ECO11_PD)/logs/7_2_route_$$attempt.log flow/eco11_route.tcl; then \
+	      cp $$stem.txt $(ECO11_PD)/reports/7_2_route.txt; break; \
+	    fi; \
+	    test -s $${stem}_release.txt || { echo "eco route attempt $$attempt failed without a held net to release"; exit 1; }; \
+	    test $$attempt -lt $(ECO11_ROUTE_ATTEMPTS) || { echo "eco route failed in $(ECO11_ROUTE_ATTEMPTS) attempts"; exit 1; }; \
+	    cat $${stem}_nets.txt $${stem}_release.txt > $(ECO11_PD)/reports/7_2_route_$$((attempt + 1))_nets.txt; \
+	  done)
 
 eco11-final: eco11-route
 	$(call stage_run,$(ECO11_PD)/7_final.odb,$(FLOW_SETUP) flow/eco11_final.tcl $(ECO11_PD)/7_2_route.odb,\
