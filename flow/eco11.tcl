@@ -200,7 +200,8 @@ puts "eco: [llength $fill] fill cells taken out"
 
 # first places
 # A register starts at its clock leaf's driver, so that it lands within reach of the leaf. A gate starts
-# at the mean of the placed cells that it connects to, and the copy settles over a few rounds.
+# at the mean of the registers that it serves, so that each cone gathers at its register and only the
+# inputs that come early in the cycle, from flops, cross the die.
 set leaf_drivers [dict create]
 foreach pair $new_registers {
   lassign $pair inst sibling
@@ -210,36 +211,90 @@ foreach pair $new_registers {
   $inst setLocation {*}[center $driver]
   $inst setPlacementStatus PLACED
 }
+set registers [concat [lmap pair $new_registers {lindex $pair 0}] \
+  [lmap name $reconnected {$block findInst [db_name $name]}]]
 foreach inst $new_cells {
-  if {[$inst getPlacementStatus] ne "PLACED"} {
-    $inst setLocation {*}[center [lindex [lindex $new_registers 0] 1]]
-  }
-}
-set registers [lmap pair $new_registers {lindex $pair 0}]
-for {set round 0} {$round < 20} {incr round} {
-  foreach inst $new_cells {
-    if {$inst in $registers} continue
-    set xs {}
-    set ys {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-      foreach other [$net getITerms] {
-        set other_inst [$other getInst]
-        if {$other_inst eq $inst} continue
-        lassign [center $other_inst] x y
-        lappend xs $x
-        lappend ys $y
+  if {$inst in $registers} continue
+  set served {}
+  set frontier [list $inst]
+  set seen [list $inst]
+  while {[llength $frontier]} {
+    set next {}
+    foreach cell $frontier {
+      foreach iterm [$cell getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+          set other [$load getInst]
+          if {$other in $seen} continue
+          lappend seen $other
+          if {$other in $registers} {
+            lappend served $other
+          } elseif {$other in $new_cells} {
+            lappend next $other
+          }
+        }
       }
     }
-    if {[llength $xs]} {
-      set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
-      set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-      $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
+    set frontier $next
+  }
+  if {[llength $served] == 0} {
+    error "[$inst getName] serves no changed register"
+  }
+  set xs [lmap register $served {lindex [center $register] 0}]
+  set ys [lmap register $served {lindex [center $register] 1}]
+  $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  $inst setPlacementStatus PLACED
+}
+
+# repair of the new nets
+# The start is held by dont-touch, so buffers and sizes go only to the copied logic. A copied cone can
+# span the die (cpl_ready on the east edge to the register file in the south-west), and its x1 gates
+# cannot drive such wires, so long nets are buffered as the placement estimate sees them.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+read_parasitics_setup
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+set new_nets [dict values $nets]
+foreach inst [$block getInsts] {
+  if {$inst ni $new_cells} {
+    $inst setDoNotTouch 1
+  }
+}
+foreach net [$block getNets] {
+  if {$net ni $new_nets} {
+    $net setDoNotTouch 1
+  }
+}
+estimate_parasitics -placement
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+repair_design -max_wire_length 50
+
+# hold on the new paths, with the margin of the 1.0 repair; the start's own endpoints cannot be touched
+repair_timing -hold -hold_margin 20
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend new_cells $inst
+  }
+}
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set changed_nets [$net getName] 1
     }
   }
 }
+puts "eco: [llength $new_cells] cells added after repair"
 
 # legalize the new cells alone
 set held {}
@@ -314,10 +369,27 @@ while {[gets $stream line] >= 0} {
 }
 close $stream
 
+# registers of one skew group that lie more than 50 um apart enter the chains apart
 set groups [dict create]
 foreach pair $new_registers {
   lassign $pair inst sibling
-  dict lappend groups [skew_group [$inst findITerm CLK]] $inst
+  set group [skew_group [$inst findITerm CLK]]
+  if {[lindex $group 1] ne ""} {
+    error "[$inst getName] hangs behind the clock gate [lindex $group 1]"
+  }
+  lassign [center $inst] x y
+  set key ""
+  foreach existing [dict keys $groups] {
+    lassign [center [lindex [dict get $groups $existing] 0]] first_x first_y
+    if {[lrange $existing 0 1] eq $group && hypot($x - $first_x, $y - $first_y) < 50.0 * $dbu} {
+      set key $existing
+      break
+    }
+  }
+  if {$key eq ""} {
+    set key [list {*}$group [dict size $groups]]
+  }
+  dict lappend groups $key $inst
 }
 dict for {group members} $groups {
   # synchronizer stages in order, first stage ahead of its second
@@ -352,7 +424,7 @@ dict for {group members} $groups {
           break
         }
         set inst [$block findInst [db_name [lindex $element 1]]]
-        if {$inst eq "NULL" || ![string match SDF* [[$inst getMaster] getName]] || [skew_group [$inst findITerm CLK]] ne $group} {
+        if {$inst eq "NULL" || ![string match SDF* [[$inst getMaster] getName]] || [skew_group [$inst findITerm CLK]] ne [lrange $group 0 1]} {
           set pair_ok 0
           break
         }
@@ -393,7 +465,7 @@ dict for {group members} $groups {
     list $position $name $clock [expr {$inverted ^ $flip}]
   }]
   dict set chains $chain [concat [lrange $elements 0 $index] $inserted $tail]
-  puts "eco: [llength $members] registers of $group enter chain $chain after [lindex [lindex $elements $index] 1]"
+  puts "eco: [llength $members] registers of [lindex $group 0] enter chain $chain after [lindex [lindex $elements $index] 1]"
 }
 
 set stream [open $pd/skien_srr_chains.txt w]

@@ -242,14 +242,18 @@ if {$category eq "NULL"} {
 set markers [$category getMarkerCount]
 set release {}
 if {$markers > 0} {
-  set channel [open ${report_stem}_drc.rpt]
-  foreach name [regexp -all -inline {net:\S+} [read $channel]] {
-    set name [string range $name 4 end]
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $routed_names $name] || $name in $release} continue
-    lappend release $name
+  # every report of the passes counts, since a short can move from one held net to its neighbour
+  foreach file [glob ${report_stem}_drc.rpt*] {
+    set channel [open $file]
+    foreach name [regexp -all -inline {net:\S+} [read $channel]] {
+      set name [string range $name 4 end]
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $routed_names $name] || $name in $release} continue
+      lappend release $name
+    }
+    close $channel
   }
-  close $channel
+  set release [lsort $release]
 }
 
 # back to ordinary nets

@@ -55,6 +55,7 @@ ECO11_ROUTE_ATTEMPTS ?= 3
 
 eco11-route: eco11-cone
 	$(call stage_run,$(ECO11_PD)/7_2_route.odb,$(FLOW_SETUP) flow/eco11_route.tcl $(ECO11_PD)/7_1_cone.odb $(ECO11_PD)/eco11_nets.txt,\
+	  rm -f $(ECO11_PD)/reports/7_2_route* && \
 	  cp $(ECO11_PD)/eco11_nets.txt $(ECO11_PD)/reports/7_2_route_1_nets.txt && \
 	  for attempt in $$(seq 1 $(ECO11_ROUTE_ATTEMPTS)); do \
 	    stem=$(ECO11_PD)/reports/7_2_route_$$attempt; \
@@ -82,3 +83,19 @@ eco11-gds: eco11-final
 	    -rd in_files="$(KLAYOUT_GDS)" -rd seal_file="" -rd out_file=$(ECO11_PD)/7_final.gds \
 	    -rd tech_file=$(ECO11_PD)/gds/klayout.lyt -rd layer_map="" \
 	    -r $(FLOW_HOME)/util/def2stream.py >> $(ECO11_PD)/logs/7_gds.log 2>&1)
+
+# release 1.0's worst endpoints, each database timed on its own extraction with the flow's constraints
+ECO11_SLACK := $(ECO11_PD)/reports/slack
+ECO11_SLACK_RUN = PD=$(PD) openroad -exit -no_splash -threads 4
+
+.PHONY: eco11-slack
+
+eco11-slack: eco11-final
+	@mkdir -p $(ECO11_SLACK)
+	SLACK_DB=$(PD)/6_final.odb SLACK_SPEF=$(PD)/6_final.spef SLACK_OUT=$(ECO11_SLACK)/worst_1_0.txt \
+	  $(ECO11_SLACK_RUN) -log $(ECO11_SLACK)/worst_1_0.log scripts/endpoint_slack.tcl > /dev/null
+	SLACK_DB=$(PD)/6_final.odb SLACK_SPEF=$(PD)/6_final.spef SLACK_ENDPOINTS=$(ECO11_SLACK)/worst_1_0.txt \
+	  SLACK_OUT=$(ECO11_SLACK)/before.txt $(ECO11_SLACK_RUN) -log $(ECO11_SLACK)/before.log scripts/endpoint_slack.tcl > /dev/null
+	SLACK_DB=$(ECO11_PD)/7_final.odb SLACK_SPEF=$(ECO11_PD)/7_final.spef SLACK_ENDPOINTS=$(ECO11_SLACK)/worst_1_0.txt \
+	  SLACK_OUT=$(ECO11_SLACK)/after.txt $(ECO11_SLACK_RUN) -log $(ECO11_SLACK)/after.log scripts/endpoint_slack.tcl > /dev/null
+	$(PYTHON_EXE) scripts/slack_compare.py $(ECO11_SLACK)/before.txt $(ECO11_SLACK)/after.txt $(ECO11_PD)/reports/7_final_slack_compare.txt
