@@ -353,6 +353,30 @@ A lockup latch (``DLLx1_ASAP7_75t_R``) stands wherever a chain changes clock or 
 
 In run 08 the chains hold 8,203 flops, 512 to 513 a chain (0.19% apart against the specification's 2%), with 109 lockup latches at 109 changes of clock or skew group. One load takes 513 shift cycles, 5.13 us at 100 MHz. The shift simulation of run 08's final netlist (``make scan-sim``) passes on all 16 chains, and the project's chain check traces every chain in run 08's database and finds it equal to the chain file.
 
+Revision 1.1 (run 09) adds nine scan flops for ``IRQ_STATUS`` bit 3 and its crossing, stitched into three chains between two flops of their own skew group, so no lockup latch is added. Each synchronizer's first stage is placed directly ahead of its second stage. The other 13 chains are those of run 08.
+
+.. list-table:: Chains changed in revision 1.1
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+     - Added
+     - ``scan_out``
+   * - 3
+     - 515
+     - 2 (``u_regfile.u_event_acknowledge_sync``, bit 3)
+     - complement
+   * - 4
+     - 518
+     - 5 (``u_regfile.u_event_sync``, ``event_acknowledge``, ``irq_status`` and ``irq_enable``, bit 3)
+     - true
+   * - 15
+     - 514
+     - 2 (``u_regfile.event_request`` and ``event_pending``, bit 3)
+     - true
+
+In revision 1.1 the chains hold 8,212 flops, 512 to 518 a chain (1.16% apart), with the same 109 lockup latches. One load takes 518 shift cycles, 5.18 us at 100 MHz. The chain file delivered with the 1.1 views is the one to load.
+
 Flops off the chains
 ~~~~~~~~~~~~~~~~~~~~
 

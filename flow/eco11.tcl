@@ -516,5 +516,9 @@ puts "eco: [llength $routed] nets to route"
 set_routing_layers -signal M2-M7 -clock M4-M7
 pin_access
 
+set channel [open $pd/eco11_cells.txt w]
+puts $channel [join [lsort [lmap inst $new_cells {$inst getName}]] \n]
+close $channel
+
 check_placement
 write_db $pd/7_1_cone.odb

@@ -99,3 +99,13 @@ eco11-slack: eco11-final
 	SLACK_DB=$(ECO11_PD)/7_final.odb SLACK_SPEF=$(ECO11_PD)/7_final.spef SLACK_ENDPOINTS=$(ECO11_SLACK)/worst_1_0.txt \
 	  SLACK_OUT=$(ECO11_SLACK)/after.txt $(ECO11_SLACK_RUN) -log $(ECO11_SLACK)/after.log scripts/endpoint_slack.tcl > /dev/null
 	$(PYTHON_EXE) scripts/slack_compare.py $(ECO11_SLACK)/before.txt $(ECO11_SLACK)/after.txt $(ECO11_PD)/reports/7_final_slack_compare.txt
+
+# the routed layout with the new cells ringed, for runs/ (needs python3 with pillow)
+.PHONY: eco11-picture
+
+eco11-picture:
+	PICTURE_DB=$(ECO11_PD)/7_final.odb PICTURE_CELLS=$(ECO11_PD)/eco11_cells.txt \
+	  PICTURE_CENTRES=$(ECO11_PD)/images/eco11_cells.txt PICTURE_IMAGE=$(ECO11_PD)/images/7_final_die.png \
+	  openroad -exit -no_splash -threads 2 -log $(ECO11_PD)/logs/picture.log scripts/eco_picture.tcl > /dev/null
+	python3 scripts/eco_picture.py $(ECO11_PD)/images/7_final_die.png $(ECO11_PD)/images/eco11_cells.txt \
+	  runs/skien_srr_r11_eco.png "release 1.1, run 09"
