@@ -72,14 +72,17 @@ set new_registers {}
 set reconnected {}
 set nets [dict create]
 
+set start_references [dict create]
+
 proc reference_net {ref} {
-  global block nets changed_nets
+  global block nets changed_nets start_references
   if {[regexp {^start:(.*)$} $ref -> name]} {
     set net [$block findNet [db_name $name]]
     if {$net eq "NULL"} {
       error "no net $name in the start"
     }
     dict set changed_nets [$net getName] 1
+    dict set start_references [$net getName] 1
     return $net
   }
   if {![regexp {^new:(.*)$} $ref -> name]} {
@@ -247,6 +250,43 @@ foreach inst $new_cells {
   $inst setPlacementStatus PLACED
 }
 
+# taps on the start's nets
+# A net of the start whose new loads lie far from its driver would carry a long branch that its
+# driver, held as it is, was never sized for. Those loads take a buffer of their own beside the driver.
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set taps 0
+foreach name [lsort [dict keys $start_references]] {
+  set net [$block findNet $name]
+  set driver [driver_of $net]
+  if {$driver eq ""} continue
+  lassign [center [$driver getInst]] driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {$inst ni $new_cells} continue
+    lassign [center $inst] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > 20 * $dbu} {
+      lappend far $iterm
+    }
+  }
+  if {[llength $far] == 0} continue
+  set tap [odb::dbInst_create $block $buffer_master eco11_tap_$taps]
+  set tap_net [odb::dbNet_create $block eco11_tap_net_$taps]
+  incr taps
+  [$tap findITerm A] connect $net
+  [$tap findITerm Y] connect $tap_net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $tap_net
+  }
+  $tap setLocation $driver_x $driver_y
+  $tap setPlacementStatus PLACED
+  lappend new_cells $tap
+  dict set nets [$tap_net getName] $tap_net
+  dict set changed_nets [$tap_net getName] 1
+}
+puts "eco: $taps nets of the start take a buffer for their far new loads"
+
 # repair of the new nets
 # The start is held by dont-touch, so buffers and sizes go only to the copied logic. A copied cone can
 # span the die (cpl_ready on the east edge to the register file in the south-west), and its x1 gates
@@ -305,7 +345,14 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
+# a site either side keeps the new cells' M2 off their neighbours' (end-of-line keep-out on M2)
+set padded [get_cells [lmap inst $new_cells {string map {\\[ ? \\] ?} [$inst getName]}]]
+if {[llength $padded] != [llength $new_cells]} {
+  error "[llength $padded] of [llength $new_cells] new cells found for padding"
+}
+set_placement_padding -instances $padded -left 1 -right 1
 detailed_placement
+set_placement_padding -instances $padded -left 0 -right 0
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
@@ -494,6 +541,98 @@ puts [format "eco: chains of %d to %d flops (%.2f%% apart)" $shortest $longest $
 if {$spread > 2.0} {
   error "the chains are more than 2% apart"
 }
+
+# held wires over the new cells
+# The new cells took sites of fillers, which have no metal of their own, so a held wire or via can now
+# cross a pin or the inside of a cell on M1 or M2 (the scan flops hold M2 inside). The router takes held
+# shapes as fixed and would not see it, so each net with a shape within 36 nm of a new cell's metal is
+# routed again too.
+set bloat [expr {round(0.036 * $dbu)}]
+set bin_size [expr {5 * $dbu}]
+set cell_bins [dict create]
+foreach inst $new_cells {
+  set master [$inst getMaster]
+  set boxes [$master getObstructions]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      lappend boxes {*}[$mpin getGeometry]
+    }
+  }
+  lassign [$inst getOrigin] origin_x origin_y
+  set orient [$inst getOrient]
+  foreach box $boxes {
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL" || [$layer getName] ni {M1 M2}} continue
+    switch -- $orient {
+      R0 { set x0 [$box xMin]; set x1 [$box xMax]; set y0 [$box yMin]; set y1 [$box yMax] }
+      MX { set x0 [$box xMin]; set x1 [$box xMax]; set y0 [expr {-[$box yMax]}]; set y1 [expr {-[$box yMin]}] }
+      MY { set x0 [expr {-[$box xMax]}]; set x1 [expr {-[$box xMin]}]; set y0 [$box yMin]; set y1 [$box yMax] }
+      R180 { set x0 [expr {-[$box xMax]}]; set x1 [expr {-[$box xMin]}]; set y0 [expr {-[$box yMax]}]; set y1 [expr {-[$box yMin]}] }
+      default { error "[$inst getName] has orientation $orient" }
+    }
+    set x0 [expr {$x0 + $origin_x - $bloat}]
+    set x1 [expr {$x1 + $origin_x + $bloat}]
+    set y0 [expr {$y0 + $origin_y - $bloat}]
+    set y1 [expr {$y1 + $origin_y + $bloat}]
+    for {set bx [expr {$x0 / $bin_size}]} {$bx <= $x1 / $bin_size} {incr bx} {
+      for {set by [expr {$y0 / $bin_size}]} {$by <= $y1 / $bin_size} {incr by} {
+        dict lappend cell_bins $bx,$by [list [$layer getName] $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+}
+set path_iterator [odb::dbWirePathItr]
+set wire_path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set crossing {}
+foreach net [$block getNets] {
+  if {[dict exists $changed_nets [$net getName]] || [$net getSigType] ne "SIGNAL"} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set hit 0
+  $path_iterator begin $wire
+  while {!$hit && [$path_iterator getNextPath $wire_path]} {
+    while {!$hit && [$path_iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lassign [$shape getViaXY] x y
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        set x0 [expr {$x - $bloat}]
+        set x1 [expr {$x + $bloat}]
+        set y0 [expr {$y - $bloat}]
+        set y1 [expr {$y + $bloat}]
+      } else {
+        set layers [list [[$shape getTechLayer] getName]]
+        set x0 [$shape xMin]
+        set y0 [$shape yMin]
+        set x1 [$shape xMax]
+        set y1 [$shape yMax]
+      }
+      if {"M1" ni $layers && "M2" ni $layers} continue
+      for {set bx [expr {$x0 / $bin_size}]} {!$hit && $bx <= $x1 / $bin_size} {incr bx} {
+        for {set by [expr {$y0 / $bin_size}]} {!$hit && $by <= $y1 / $bin_size} {incr by} {
+          if {![dict exists $cell_bins $bx,$by]} continue
+          foreach box [dict get $cell_bins $bx,$by] {
+            lassign $box layer bx0 by0 bx1 by1
+            if {$layer in $layers && $x0 <= $bx1 && $x1 >= $bx0 && $y0 <= $by1 && $y1 >= $by0} {
+              set hit 1
+              break
+            }
+          }
+        }
+      }
+    }
+  }
+  if {$hit} {
+    lappend crossing [$net getName]
+    dict set changed_nets [$net getName] 1
+  }
+}
+puts "eco: [llength $crossing] held nets have M1 or M2 wires or vias over new cells: [lrange $crossing 0 19]"
 
 # nets to route
 global_connect
