@@ -201,6 +201,37 @@ Hand-off views
 
 Two points matter at the chip top. The models leave the 5% derates out of their arcs and keep only the latest clock-to-output delay, so with derates on they read up to 40.6 ps of setup and 28.7 ps of hold better than flat timing at the ports (SS, run 08). The block's paths to its ports should therefore be signed off flat, or that margin kept. In shift mode, OpenSTA leaves every register behind a clock gate untimed when the gate's Liberty arcs carry their enable conditions, because the enable is held by case analysis. The views' checks read a run-time copy of the SEQ Liberty without those conditions (``VIEWS_LIBERTY``), as sign-off does, and the chip top's shift timing needs the same.
 
+Revision 1.1
+------------
+
+Revision 1.1 is a functional ECO on the layout of release 1.0 (run 09). The outline, pins, pin order, power grid and every cell of release 1.0 keep their places, so the abstract and the pin positions above stand for both revisions. These figures change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Revision 1.0
+     - Revision 1.1
+   * - ``ID`` (APB 0x000)
+     - 0x5352_0100
+     - 0x5352_0101
+   * - ``IDCODE``
+     - 0x1535_2001
+     - 0x2535_2001 (version 2)
+   * - ``IRQ_STATUS`` and ``IRQ_ENABLE``
+     - bits 2:0
+     - bits 3:0, bit 3 for read completions with status backend error
+   * - scan chains
+     - 512 to 513 flops, 8,203 in all
+     - 512 to 518 flops, 8,212 in all, chains 3, 4 and 15 longer
+   * - chain file
+     - ``skien_srr_chains.txt`` of the 1.0 views
+     - ``skien_srr_chains.txt`` of the 1.1 views (``make views11``)
+
+Firmware that enables bit 3 must follow the rules of the backend error interrupt in the interface, in particular the windows around each reset in which an event may be lost. The 1.1 views are built by ``make views11`` into ``build/views11/`` and checked by ``make views11-check``. They must not be mixed with the views of release 1.0.
+
+Hold at FF keeps the margin of release 1.0 (6.4 ps by sign-off). A block's hold in flat chip timing has read 4 to 6 ps worse than alone on this kit, and the ECO takes none of that margin, so the chip top must still time the block flat with this margin in view.
+
 Pins without timing arcs
 ------------------------
 

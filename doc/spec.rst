@@ -556,7 +556,7 @@ Revision 1.1
 
 Revision 1.1 is a functional ECO on the routed layout of release 1.0. It adds bit 3 (backend_error) to ``IRQ_STATUS`` and ``IRQ_ENABLE``, changes ``ID`` to 0x5352_0101 and sets the ``IDCODE`` version field to 2 (0x2535_2001). The interface gives the rules of the new bit and marks every row that differs between the revisions.
 
-The top decodes the event from the handshake of the completion port (``cpl_valid``, ``cpl_ready`` and the status field of ``cpl_data``), so it sees exactly the transfers that the queue engine sees. The decode adds a load on ``cpl_ready`` and a path from that east input to the event flops of the register file, which is timed against the east edge's input budget. The register file widens its interrupt events from three to four bits, and bit 3 crosses by the stray event's scheme, a four-phase request and acknowledge handshake through ``srr_sync`` in each direction. This adds nine flops: the request, the pending flag and the two acknowledge synchronizer stages on ``clk``, and the two request synchronizer stages, the acknowledge, the status bit and the enable bit on ``apb_pclk``. ``ID`` and ``IDCODE`` are constants in ``srr_pkg``, so their change alters only constant inputs.
+The top decodes the event from the handshake of the completion port (``cpl_valid``, ``cpl_ready`` and the status field of ``cpl_data``), so it sees exactly the transfers that the queue engine sees. The decode adds a load on ``cpl_ready``, whose 640 ps input budget leaves no time to cross the die, so the request and pending flops of bit 3 are placed beside the completion port on the east edge and the request crosses to the register file's synchronizer in the south-west. The register file widens its interrupt events from three to four bits, and bit 3 crosses by the stray event's scheme, a four-phase request and acknowledge handshake through ``srr_sync`` in each direction. This adds nine flops: the request, the pending flag and the two acknowledge synchronizer stages on ``clk``, and the two request synchronizer stages, the acknowledge, the status bit and the enable bit on ``apb_pclk``. ``ID`` and ``IDCODE`` are constants in ``srr_pkg``, so their change alters only constant inputs.
 
 The frozen ``rtl/``, ``tb/`` and ``tests/unit/`` stay at release 1.0. ``make eco11-src`` copies them and applies the patches in ``eco/`` to give the 1.1 sources under ``build/eco11/src``, and the 1.1 stages start from the routed database of release 1.0.
 

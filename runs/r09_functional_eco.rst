@@ -22,3 +22,44 @@ Written from the cone stage's trial on commit adbd266, before routing, fill and 
      - 224
 
 The cone stage (``scripts/eco_cones.py`` and ``flow/eco11.tcl``) found 14 registers whose next state differs: 9 new (bit 3 of ``event_request``, ``event_pending``, the two synchronizers, ``event_acknowledge``, ``irq_status`` and ``irq_enable``) and 5 reconnected (``apb_irq``, ``apb_prdata[0]`` and ``[3]``, ``u_tap.data_shift[28]`` and ``[29]``). Of the 66 gates in their cones, 19 were found in the start with the same function on the same nets and were reused, and 47 were copied. Five gates of the start lost their last load and stay placed, with their inputs connected.
+
+How the ECO is built
+--------------------
+
+``make eco11-src`` copies ``rtl/``, ``tb/``, ``model/`` and ``tests/unit/`` to ``build/eco11/src`` and applies ``eco/rtl.patch``, ``eco/tb.patch`` and ``eco/tests.patch``; a patch that needs an offset or fuzz stops the build. ``make eco11-synth`` synthesizes the patched RTL with the flow's own settings (102 s). The stages after it start from release 1.0's final database and never write into ``build/pd``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - What it does
+   * - ``eco11-cone``, ``7_1_cone.odb``
+     - ``scripts/eco_cones.py``, ``flow/eco11.tcl``
+     - takes the cones of the registers in ``eco/registers.txt`` from the 1.1 synthesis, reuses a gate of the start where one with the same function sits on the same nets, copies the rest, hangs each new register on an ungated leaf of its own clock, buffers the far loads of start nets and long new nets and repairs hold on the new paths with the start held by dont-touch, legalizes the new cells alone, stitches the new flops, and lists the nets to route
+   * - ``eco11-route``, ``7_2_route.odb``
+     - ``flow/eco11_route.tcl``
+     - routes the listed nets with every other net held as special wires, restores and compares the held wires, and retries with the held nets named in router markers, at most three attempts
+   * - ``eco11-final``, ``eco11-gds``
+     - ``flow/eco11_final.tcl``
+     - fills the gaps, extracts, reports, and streams ``7_final.gds``
+
+Cause and fix
+-------------
+
+The first routed trial (commit 30e9a89) placed every copied gate at the mean of the cells it connects to and hung the clk side of bit 3 beside its siblings in the register file. The decode then ran from ``cpl_ready`` on the east edge, whose input budget is 640 ps of the 1,176 ps period, through x1 gates spread along the 230 um to the south-west corner, and missed setup at SS by 265 ps::
+
+    640.0 1001.9 ^ input external delay
+    163.8 1295.7 v eco11_cell_80567/Y (OR4x1_ASAP7_75t_R)      29.6 fF, 363 ps slew
+    288.3 1584.0 ^ eco11_cell_80568/Y (NAND2x1_ASAP7_75t_R)
+           -265.0   slack (VIOLATED)   u_regfile.event_request[3]$_SDFF_PP0_/D
+
+The request and pending flops of bit 3 now hang on the ungated leaf of ``u_scoreboard.cpl_valid`` beside the port, every gate starts at the mean of the registers it serves, and the long new nets are buffered (``repair_design -max_wire_length 50``) with the start held by dont-touch. The request then crosses the die as a synchronizer input, which the constraints bound to one ``clk`` period.
+
+Its sign-off (commit f54e32d) failed on the layout: 7 LVS shorts and 17 router shorts on M2, three end-of-line keep-outs between a new flop and its neighbour, and slew up to 763 ps at SS on a new gate::
+
+    fail shorts: 7 shorts: _00968_ to the inside of u_regfile.u_event_acknowledge_sync.data_out[3]$_DFF_P_, ...
+    fail rules/Lef58EolKeepOut/M2 3: inst:u_regfile.u_event_sync.data_out[3]$_DFF_P_ and u_regfile.u_event_acknowledge_sync.stage_first[2]
+    fail capacitance/func/SS: 1 pins over; worst _59386_/Y 39.03 fF (at most 23.04)
+
+The new cells had taken sites of fillers, which hold no metal, and held M2 wires of release 1.0 ran over the scan flops' own M2. The router takes held shapes as fixed and never checks them against a cell. The cone stage now lists for routing every held net with an M1 or M2 shape within 36 nm of a new cell's metal, pads each new cell by a site on either side, and gives the far new loads of a start net a buffer of their own beside its driver, so that no driver of the start is loaded beyond what it was sized for.

@@ -2,7 +2,7 @@
 """usage: slack_compare.py BEFORE AFTER REPORT
 
 BEFORE and AFTER are endpoint_slack.tcl listings of the same endpoints. The report gives the worst
-twenty of each check before and after, and every endpoint whose slack fell by more than 1 ps.
+twenty of each check before and after, and every endpoint under 100 ps whose slack fell by more than 1 ps.
 """
 
 import sys
@@ -33,7 +33,7 @@ for check in ("max", "min"):
     lines.append(f"{'setup' if check == 'max' else 'hold'} at {keys[0][1].upper()}: {len(keys)} endpoints, "
                  f"change {min(change):+.1f} to {max(change):+.1f} ps, {len(worse)} worse by more than 1 ps")
     lines.append(f"  {'endpoint':60s} {'before':>8s} {'after':>8s}")
-    for key in keys[:20] + [key for key in worse if key not in keys[:20]]:
+    for key in keys[:20] + [key for key in worse if key not in keys[:20] and before[key] < 100.0]:
         lines.append(f"  {key[2]:60s} {before[key]:8.1f} {after[key]:8.1f}")
 with open(sys.argv[3], "w") as report:
     report.write("\n".join(lines) + "\n")

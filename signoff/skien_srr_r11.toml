@@ -14,6 +14,24 @@ gds = "build/eco11/pd/7_final.gds"
 start = "build/pd/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
+# the ECO's own goals: at most twice the cells and rerouted nets estimated before the run
+# (runs/r09_functional_eco.rst), and no less slack than release 1.0's +10.2 ps setup and +6.4 ps hold
+[[goal]]
+figure = "cells_added"
+max = 260
+
+[[goal]]
+figure = "nets_rerouted"
+max = 224
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006
+
 # modes
 [[mode]]
 name = "func"

@@ -8,7 +8,11 @@ The picture is the routed design of run 08 (241.38 x 160.92 um): the macro row a
 
 ## Status
 
-The RTL is frozen (see below), and the design is signed off: `signoff run signoff/skien_srr.toml --release` gives SIGNOFF PASS on the database of run 08, and every own check passes on it (`runs/r08_eco_reroute.rst`). Run 08 is the flow of commit bb14c91. Its stages through detailed routing are those of run 07, whose input digests equal that commit's, and its ECO stage repaired the routed database and routed it again from its guides. `make signoff` from a clean checkout of bb14c91 gave the same databases byte for byte from global routing to the final stage, SIGNOFF PASS and all five own checks passing, in about three hours at 8 threads. The design is flat, so the requirements' rules for a hierarchy (flat timing across levels, an IR budget shared between levels) apply with one level. Figures at the macro pins, macro power and IR drop rest on the typical-only SRAM views and are estimates.
+Two releases stand. Release 1.0 is the design of run 08, and release 1.1 is a functional ECO on its routed layout (run 09), which adds `IRQ_STATUS` bit 3 for backend-error completions and changes `ID` and `IDCODE`. TBD_STATUS_11
+
+For release 1.0, the RTL is frozen (see below), and `signoff run signoff/skien_srr.toml --release` gives SIGNOFF PASS on the database of run 08, with every own check passing on it (`runs/r08_eco_reroute.rst`). Run 08 is the flow of commit bb14c91. Its stages through detailed routing are those of run 07, whose input digests equal that commit's, and its ECO stage repaired the routed database and routed it again from its guides. `make signoff` from a clean checkout of bb14c91 gave the same databases byte for byte from global routing to the final stage, SIGNOFF PASS and all five own checks passing, in about three hours at 8 threads. The design is flat, so the requirements' rules for a hierarchy (flat timing across levels, an IR budget shared between levels) apply with one level. Figures at the macro pins, macro power and IR drop rest on the typical-only SRAM views and are estimates.
+
+The targets of release 1.0:
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -30,7 +34,7 @@ The RTL is frozen (see below), and the design is signed off: `signoff run signof
 | first sub-read after its command | at most 8 cycles | 7 cycles | bench `+test=latency` |
 | BIST of all ten macros | under 20,000 cycles | 5,451 (APB), 6,939 (TAP) | bench `+test=bist_apb`, `+test=bist_tap` |
 | gate-level BIST through the TAP and APB | both pass | pass on the synthesized and the final netlist, 4 starts each | run 08, `signoff` gatesim |
-| placed cells | about 50,000 | 60,263 with taps (45,403 without buffers and ties), 7,745 um2 of standard cells | run 08 |
+| placed cells | about 50,000 | 56,333 by sign-off (standard cells without taps, fill, decap and macros, 7,745 um2); 45,403 in the synthesized netlist without buffers and ties | run 08, `signoff` placement |
 | utilization of the core less the keep-out | 54% | 53.8% | run 08, `make check-utilization` |
 | SLVT share of cells | at most 28% | 3.77% | run 08, `make check-vt` |
 | scan chains | 16, lengths within 2%, lockups at every crossing | 16 of 512 to 513 flops (0.19%), 109 crossings with 109 lockups; shift simulation passes | run 08, own checks |
@@ -38,6 +42,25 @@ The RTL is frozen (see below), and the design is signed off: `signoff run signof
 | RTL line and branch coverage | at least 90% | 98.3% of lines, 97.3% of branches | run 08, `signoff` coverage |
 | mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 control | run 08, `signoff` mutants |
 | hold buffers after the tree | | 4,599 (run 06b 4,800, run 05c 5,223) | run 07, whose tree run 08 took |
+
+The cells of run 08's final database, counted by `scripts/cell_counts.tcl`, add up to sign-off's placed count:
+
+| Cells of run 08 | Count | Area (um2) |
+|---|---|---|
+| logic cells | 37,024 | 3,582 |
+| flops (153 of them off the chains) | 8,356 | 3,040 |
+| clock gates | 24 | 6 |
+| lockup latches | 109 | 24 |
+| clock tree buffers and inverters | 1,238 | 240 |
+| clock tree dummy loads | 866 | 105 |
+| hold buffers | 4,752 | 346 |
+| other buffers (ports, repair, scan input) | 3,796 | 394 |
+| tie cells | 168 | 7 |
+| placed standard cells (sign-off's figure) | 56,333 | 7,745 |
+| taps | 3,930 | 115 |
+| fillers | 35,956 | 749 |
+| decaps | 60,116 | 12,940 |
+| macros | 10 | 11,821 |
 
 ## Known gaps
 
