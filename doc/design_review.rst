@@ -160,7 +160,7 @@ The read steering of the intake changed after the first placed runs, and the cha
 Review of revision 1.1
 ----------------------
 
-The plan of the functional ECO for revision 1.1 (``IRQ_STATUS`` bit 3 for backend-error completions, ``ID`` 0x5352_0101 and ``IDCODE`` version 2) was reviewed in the same way, against the requirements and the released interface and configuration. Each finding was shown with a failing case, and the plan was corrected. A status of run 09 waits for the figures of the ECO run.
+The plan of the functional ECO for revision 1.1 (``IRQ_STATUS`` bit 3 for backend-error completions, ``ID`` 0x5352_0101 and ``IDCODE`` version 2) was reviewed in the same way, against the requirements and the released interface and configuration. Each finding was shown with a failing case, and the plan was corrected. The statuses are those of run 09.
 
 .. list-table::
    :header-rows: 1
@@ -175,30 +175,30 @@ The plan of the functional ECO for revision 1.1 (``IRQ_STATUS`` bit 3 for backen
    * - E1
      - Run 06's ECO dropped the wires of 39 nets and kept the rest, yet the router's first passes changed 198 nets, 73 of them clock nets and 110 more than 25 um from any change, and took as long as a full route. Moved clock trunks shift hold on paths that the ECO never touched, where release 1.0 has 6.4 ps at FF.
      - high
-     - Untouched wires are held for real. In a scratch session from the DEF every held net is made special with its shapes as special wires, only the changed nets are routed, and their wiring is spliced back. The run record shows that the worst paths of release 1.0 keep their slack. If that fails, a capped number of retries follows, and then release 1.0's route of every net, with hold repaired and checked over the whole die and the cost recorded.
+     - Untouched wires are held for real. In the route session every held net is made special, with its shapes copied as special wires and its own wire set aside, only the changed nets are routed, and the held wires are put back and compared with a digest taken before. Held nets that a router marker names, or that cross a new cell's metal, join the changed nets, for at most three attempts. The run record shows that the worst paths of release 1.0 keep their slack. The fall-back to release 1.0's route of every net was not needed and is not scripted.
      - ``nets_rerouted`` in the frozen check, slack of release 1.0's worst paths before and after in the run record
-     - open, run 09
+     - closed, run 09: 198 nets routed in the third attempt with 56,764 held, 0 held nets changed, ``nets_rerouted`` 195; release 1.0's worst 20 setup and hold endpoints within 0.4 ps
    * - E2
      - The first stage of a new synchronizer, stitched beside a flop of a gated branch, becomes a one-flop segment followed by a lockup latch, so its output drives the latch as well as its second stage. Chains of 512 and 513 flops allow at most 522 on one chain.
      - medium
      - Each first stage sits directly ahead of its own second stage inside a segment of its own skew group, and the new flops are spread so that no chain passes the 2% limit.
      - floorplan and scan check, shift simulation from the 1.1 chain file, ``crossings`` in sign-off
-     - open, run 09
+     - closed, run 09: the nine flops enter chains 3, 4 and 15 between flops of their own skew group, chains 512 to 518 (1.16%), ``crossings`` passes, ``make scan-sim`` passes on all 16 chains from the 1.1 chain file. The floorplan and scan checker was not run on the 1.1 database
    * - E3
      - The new event registers placed beside the counters hang on a counter's gated clock, so bit 3 is set late or never. Equivalence fails only after routing.
      - medium
      - Each new register hangs on a leaf net of its RTL register's own skew group (ungated ``clk`` or ``apb_pclk``), within 10 um of the leaf driver or with a buffer of its own, as the clock tree stage of release 1.0 does.
      - ``equiv``, ``rtl`` and ``clocks`` in sign-off on the ECO database
-     - open, run 09
+     - closed, run 09: every new register on an ungated leaf of ``clk`` or ``apb_pclk`` (the cone stage fails otherwise), 0.6 to 2.3 um from the leaf driver; ``equiv``, ``rtl`` and ``clocks`` pass
    * - E4
      - A backend-error completion transferred at the edge at which ``rst_n`` clears ``cpl_valid`` loads its event, which the core reset then clears. An event that arrives during ``apb_presetn`` is acknowledged and lost. A set and a clear of bit 3 meet in an internal ``apb_pclk`` cycle that a testbench cannot aim at.
      - medium
      - The interface states the rules of bit 3 in port terms. They give the ``apb_pclk`` edge by which the bit is set after the transfer, the windows before and during each reset in which an event may be lost, and the clear of the events that arrived before a write of 1, with one ``apb_pclk`` cycle before the access phase in which either outcome is allowed. The testbench sweeps the completion across each window.
      - rules 1 to 8 of the backend error interrupt in the interface, regfile unit testbench on the 1.1 sources (set edge, ``apb_irq`` edge and the clear window), new testbench cases with the reference model following the windows
-     - regfile and TAP unit testbenches pass on the 1.1 sources and fail on 1.0's. Testbench cases open, run 09
+     - closed: regfile and TAP unit testbenches pass on the 1.1 sources and fail on 1.0's; the ``irq`` run and the reference model of bit 3 pass on the 1.1 sources (12 of 12 runs) and fail on 1.0's
    * - E5
      - The requirements' ``make signoff`` rebuilds every level with its ECOs. A target of its own for 1.1, and CI without coverage and mutants on the patched RTL, let a surviving mutant (``IRQ_ENABLE[3]`` stuck) land with CI green.
      - medium
      - ``make signoff`` builds and signs off 1.0 and 1.1, each with the project's own checks. CI runs lock, design, bench, coverage and mutants on the 1.1 configuration, because the frozen ``rtl/`` and ``tb/`` cannot change 1.0's results, and it keeps the flow through placement of 1.0.
      - CI, the record of ``make signoff`` from a clean checkout
-     - open, run 09. The regfile unit testbench on the 1.1 sources fails with ``IRQ_ENABLE[3]`` stuck
+     - partly open: CI runs the function checks on the 1.1 configuration, and mutants pass there (27 of 30, 19 of 20); ``IRQ_ENABLE[3]`` stuck fails the regfile unit testbench and the ``irq`` run. ``make signoff`` runs both releases, but no clean-checkout run of it has been made for 1.1

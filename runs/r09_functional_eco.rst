@@ -63,3 +63,90 @@ Its sign-off (commit f54e32d) failed on the layout: 7 LVS shorts and 17 router s
     fail capacitance/func/SS: 1 pins over; worst _59386_/Y 39.03 fF (at most 23.04)
 
 The new cells had taken sites of fillers, which hold no metal, and held M2 wires of release 1.0 ran over the scan flops' own M2. The router takes held shapes as fixed and never checks them against a cell. The cone stage now lists for routing every held net with an M1 or M2 shape within 36 nm of a new cell's metal, pads each new cell by a site on either side, and gives the far new loads of a start net a buffer of their own beside its driver, so that no driver of the start is loaded beyond what it was sized for.
+
+The run
+-------
+
+Run 09 is the flow of commit dd96407 (8 threads), from release 1.0's final database. The cone stage took 229 s, the route stage 1,189 s over three attempts, fill and extraction 70 s and the GDS 9 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Route attempt
+     - Nets listed
+     - Passes
+     - Markers left
+     - Time
+   * - 1
+     - 195 (143 changed, 52 held nets over new cells)
+     - 20, stalled at 4
+     - 4, held nets ``_39950_`` and ``net6454`` named
+     - 560 s
+   * - 2
+     - 197
+     - 16, stalled at 1
+     - 1, held net ``_02118_`` named
+     - 413 s
+   * - 3
+     - 198
+     - 6 (469, 47, 24, 5, 5, 0)
+     - 0
+     - 371 s
+
+Every attempt held the rest, 56,764 nets in the last, and compared each held net's wires with a digest taken before the route; none changed. The third attempt's report::
+
+    nets routed        198 of 198
+    nets held          56764
+    held nets changed  0
+    router markers     0
+    design routed      yes
+    peak memory        14.3 GB
+
+Sign-off's frozen check on the final database (``build/signoff/r11``)::
+
+    PASS  frozen       5 of 5 items passed
+      ports, pins, pin_order, outline, placement: 0 changes
+      cells_added 90, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 195
+
+Release 1.0's worst endpoints, each database timed on its own extraction with the flow's constraints (``make eco11-slack``, excerpt of ``r09_slack_compare.txt``)::
+
+    setup at SS: 1084 endpoints, change -76.2 to +126.1 ps, 275 worse by more than 1 ps
+      u_splitter.g_adder[1].entry[75]$_DFF_P_/D                        10.2     10.2
+      u_splitter.g_adder[3].entry[76]$_DFF_P_/D                        10.3     10.3
+      u_bitmap_3.u_macro/addr_in[3]                                    12.8     12.8
+    hold at FF: 684 endpoints, change -33.1 to +22.6 ps, 27 worse by more than 1 ps
+      u_intake.capture_command[24]$_DFF_P_/D                            4.5      4.4
+      u_intake.fill_tag[3]$_DFFE_PP_/D                                  5.4      5.4
+      u_extent_0.u_macro/wd_in[42]                                      6.4      6.4
+
+Of the 366 setup endpoints under 100 ps, three lost more than 1 ps, 3.7 ps at most. The setup endpoints that lost more lie in the ``apb_pclk`` and ``jtag_tck`` domains with microseconds to spare. The hold endpoints that lost more than 1 ps are the changed registers (``apb_prdata[3]`` 63.2 to 30.1 ps, ``u_tap.data_shift[28]`` and ``[29]``), one scan input beside a new flop (13.3 to 12.1 ps), and the APB outputs, all by 1.1 to 1.7 ps with 39 ps or more left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 08 (release 1.0)
+     - Run 09 (release 1.1)
+   * - worst setup, SS (every mode)
+     - +10.2 ps
+     - +10.2 ps (10.17)
+   * - worst hold, FF / TT / SS
+     - +6.4 / +17.7 / +22.7 ps
+     - +6.4 / +17.7 / +21.8 ps
+   * - port registers against the mean, SS / TT / FF
+     - 37.6 / 30.1 / 25.3 ps
+     - 37.6 / 30.0 / 25.3 ps
+   * - placed cells (sign-off)
+     - 56,333
+     - 56,423
+   * - scan chains
+     - 512 to 513 flops (0.19%)
+     - 512 to 518 flops (1.16%)
+   * - power at the workload
+     - 45.57 mW
+     - 45.58 mW
+   * - IR drop, workload, VDD / VSS
+     - 1.27 / 0.96%
+     - 1.27 / 0.96%
+
+The picture ``skien_srr_r11_eco.png`` shows the 90 new cells on the final layout, registers ringed red: the clk side of bit 3 beside the completion port on the east edge, the register file's cluster in the south-west, and the buffers of the request, acknowledge and reset wires between them. Figures at the macro pins, macro power and IR drop rest on the typical-only SRAM views and are estimates.

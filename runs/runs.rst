@@ -172,5 +172,17 @@ Runs
      - 0 router markers, DRC passes
      - 19,680
      - r08_eco_reroute.rst
+   * - 09
+     - dd96407
+     - 11
+     - release 1.1, functional ECO on run 08's final database; 90 cells added, 198 nets routed with the rest held
+     - +10.2
+     - 0
+     - +6.4
+     - 4,599 (no hold buffer of the tree added; 5 on new paths)
+     - 0
+     - 0 router markers, DRC passes
+     - 19,691
+     - r09_functional_eco.rst
 
 Hold buffers are those that repair inserts right after the tree, a measure of the tree's balance. Setup slack is at SS and hold at FF, with ideal clocks up to run 03, the built tree from run 04, and sign-off's extraction over all modes and corners in run 05 (its worst hold is shift at SS), 5% derates, 10% on the macros and the specification's uncertainties. Area is cell and macro area, from the placed cells without taps, fill and decap in run 05. Run 01b was made from the RTL of commit 34d49f4 with ``SLOTS`` set to 11 in a copy of the package.

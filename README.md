@@ -8,7 +8,7 @@ The picture is the routed design of run 08 (241.38 x 160.92 um): the macro row a
 
 ## Status
 
-Two releases stand. Release 1.0 is the design of run 08, and release 1.1 is a functional ECO on its routed layout (run 09), which adds `IRQ_STATUS` bit 3 for backend-error completions and changes `ID` and `IDCODE`. TBD_STATUS_11
+Two releases stand. Release 1.0 is the design of run 08, and release 1.1 is a functional ECO on its routed layout (run 09), which adds `IRQ_STATUS` bit 3 for backend-error completions and changes `ID` and `IDCODE`. On the ECO database of run 09, `signoff run signoff/skien_srr_r11.toml` passed all 29 checks that it ran, the only error being the missing row of runs/signoff.csv that the release bars compare with; the row is now recorded (see Release 1.1 for the release run). The own checks of 1.1 are listed there too.
 
 For release 1.0, the RTL is frozen (see below), and `signoff run signoff/skien_srr.toml --release` gives SIGNOFF PASS on the database of run 08, with every own check passing on it (`runs/r08_eco_reroute.rst`). Run 08 is the flow of commit bb14c91. Its stages through detailed routing are those of run 07, whose input digests equal that commit's, and its ECO stage repaired the routed database and routed it again from its guides. `make signoff` from a clean checkout of bb14c91 gave the same databases byte for byte from global routing to the final stage, SIGNOFF PASS and all five own checks passing, in about three hours at 8 threads. The design is flat, so the requirements' rules for a hierarchy (flat timing across levels, an IR budget shared between levels) apply with one level. Figures at the macro pins, macro power and IR drop rest on the typical-only SRAM views and are estimates.
 
@@ -64,8 +64,10 @@ The cells of run 08's final database, counted by `scripts/cell_counts.tcl`, add 
 
 ## Known gaps
 
-- Hold at FF has 6.4 ps of margin (run 08). A block's hold in flat chip timing has read 4 to 6 ps worse than alone on this kit ('signoff help closing'), so the chip top must time the block flat and keep this margin in view (integration notes).
-- The ECO stage routes the whole block again from its guides, about 58 minutes at 8 threads however few nets change (run 08: 130 new cells, 254 changed nets). Routing only the changed nets stopped twice on pins of untouched nets (DRT-1231, runs 06b and 07), and an in-session retry left 618 markers (run 07c).
+- Hold at FF has 6.4 ps of margin in both releases (run 08: 6.42 ps, run 09: 6.39 ps). A block's hold in flat chip timing has read 4 to 6 ps worse than alone on this kit ('signoff help closing'), and the ECO took none of that margin, so the chip top must time the block flat and keep this margin in view (integration notes).
+- Release 1.1's route holds every untouched net, but held wires that cross a new cell are only found by the router's markers or by the cone stage's geometric check, and each attempt that ends with a marker costs 7 to 14 minutes (run 09: three attempts, 22 minutes, 198 nets). A fourth attempt is not made: the stage fails, and the fall-back to release 1.0's route of every net is not scripted.
+- The flow's `6_final.gds` and `7_final.gds` carry KLayout's time of streaming in the library and cell records and so differ between builds in those dates alone (1,206 bytes between two clean builds of 1.0; a KLayout XOR of the two layouts finds 0 shapes on all 43 layers). The hand-off `skien_srr.gds` has them set to zero by `scripts/gds_timestamps.py` and is the same bytes on every build. The SPEF view still carries its `*DATE` line.
+- The ECO stage of release 1.0 routes the whole block again from its guides, about 58 minutes at 8 threads however few nets change (run 08: 130 new cells, 254 changed nets). Routing only the changed nets stopped twice on pins of untouched nets (DRT-1231, runs 06b and 07), and an in-session retry left 618 markers (run 07c).
 - Sign-off times the slow and the fast corner on one set of extraction rules, so wire capacitance is the same at both (87.79 pF, run 08), which its report notes.
 - The timing models leave the 5% derates out of their arcs, so the chip top should time the block's port paths flat (integration notes).
 - Four drawn mutants survive, and none of them shows at the ports as the interface specifies them. A port trace of all 11 bench runs with each survivor was compared cycle by cycle with the trace without it.
@@ -75,9 +77,30 @@ The cells of run 08's final database, counted by `scripts/cell_counts.tcl`, add 
   - 96, `u_bitmap_3.applied_enable` stuck at 1: bitmap 3 runs March C- while the mask leaves it out and its pass bit is masked, and BIST leaves every tag word invalid, so no command reads the overwritten words before a fill rewrites them.
 - The macro Liberty views are typical-only and are read for both corners, so every figure at the macro pins, and the macro power (2.5 mW each by the requirements), are estimates.
 
+## Release 1.1
+
+Release 1.1 is revision 1.1 of the design: `IRQ_STATUS` and `IRQ_ENABLE` bit 3 for read completions with status backend error, `ID` 0x5352_0101 and `IDCODE` 0x2535_2001 (version 2). It is a functional ECO on the routed layout of release 1.0, made by run 09 (`runs/r09_functional_eco.rst`). `rtl/`, `tb/` and `tests/unit/` stay at 1.0, and the patches in `eco/` give the 1.1 sources under `build/eco11/src`. `make signoff` builds and signs off release 1.0 and then release 1.1 on its database, each with its own checks; `make views11` builds the 1.1 views into `build/views11/`.
+
+| Target | Specification or goal | Measured | Run |
+|---|---|---|---|
+| setup at SS, every mode | at least +10 ps (release 1.0: +10.2 ps) | +10.2 ps | run 09, `signoff` slack |
+| hold at FF, every mode | at least +6 ps (release 1.0: +6.4 ps) | +6.4 ps (FF), +17.7 ps (TT), +21.8 ps (SS) | run 09, `signoff` slack |
+| cells added | at most 260 (twice the estimate of 130) | 90: 47 copied gates, 9 registers, 9 tap buffers, 20 long-wire buffers, 5 hold buffers | run 09, `signoff` frozen |
+| nets rerouted | at most 224 (twice the estimate of 112) | 195 by sign-off; 198 routed with 56,764 nets held, 0 of them changed | run 09, `signoff` frozen, `reports/7_2_route.txt` |
+| frozen ports, pins, pin order, outline, placement | no change | 0 changes each; 0 cells removed, moved or resized | run 09, `signoff` frozen |
+| release 1.0's worst endpoints | keep their slack | setup: the worst 20 within 0.4 ps, 3 of 366 under 100 ps worse by more than 1 ps (3.7 ps at most); hold: the worst 20 within 0.1 ps | run 09, `make eco11-slack`, `runs/r09_slack_compare.txt` |
+| equivalence with the 1.1 synthesis and RTL | pass | pass | run 09, `signoff` equiv, rtl |
+| port registers' clock against the mean | within 58.8 ps | 37.6 ps at SS, 30.0 at TT, 25.3 at FF, 0 of 685 over | run 09, `signoff` clocks |
+| clock slew at registers, TT | 60 ps | 42.4 ps, 0 of 8,474 pins over | run 09, `signoff` clocks |
+| DRC, LVS, routing | clean | pass, 0 router markers | run 09 |
+| static IR drop, workload | 2.4% at the load | 1.27% VDD, 0.96% VSS | run 09, `signoff` ir |
+| power at the workload | | 45.6 mW | run 09, `signoff` power |
+| scan chains | lengths within 2%, lockups at every crossing | 16 of 512 to 518 flops (1.16%), 109 lockups; shift simulation passes on all 16 | run 09, `make scan-sim` |
+| bench, coverage, mutants on the 1.1 sources | pass, 90%, 26 of 30 and 14 of 20 | 12 of 12 runs; 98.3% of lines, 97.3% of branches; 27 of 30, 19 of 20 control | run 09, `signoff` |
+
 ## Release 1.0
 
-Release 1.0 is commit 5672b22 (tag `v1.0`), the design of run 08, on which `signoff run signoff/skien_srr.toml --release` gives SIGNOFF PASS (29 passed). Its hand-off views were built from run 08's database by `make views` and read back by `make views-check`: the 12 sessions of four modes and three corners within 0.7 ps of sign-off's slacks, the models' port slacks within 2.1 ps of the netlist's, output hold aside, the shift of all 16 chains from the delivered chain file, and BIST through APB and the TAP with all ten macros passing.
+Release 1.0 is commit 5672b22, the design of run 08 (a local tag `v1.0` marks it where one was made; a fresh clone has none), on which `signoff run signoff/skien_srr.toml --release` gives SIGNOFF PASS (29 passed). Its hand-off views were built from run 08's database by `make views` and read back by `make views-check`: the 12 sessions of four modes and three corners within 0.7 ps of sign-off's slacks, the models' port slacks within 2.1 ps of the netlist's, output hold aside, the shift of all 16 chains from the delivered chain file, and BIST through APB and the TAP with all ten macros passing.
 
 ## RTL freeze
 
@@ -90,6 +113,7 @@ The RTL is frozen from commit 4c03b01, whose RTL ran through run 05. The last ch
 | `rtl/` | SystemVerilog of the block, one module per file, top `skien_srr` |
 | `model/` | simulation models of the three macro types, Murphi protocol models |
 | `tb/` | top-level testbench and reference model |
+| `eco/` | revision 1.1: the patches of the RTL, the testbench and the unit tests, its design description and the list of changed registers |
 | `tests/unit/` | unit testbenches of the RTL units |
 | `tests/scan/` | scan shift simulation and four-state reset simulation of the final netlist |
 | `constraints/` | SDC for the modes `func`, `shift`, `capture`, `bist`, for the flow and for the timing views |
@@ -105,8 +129,11 @@ The tools needed are the `signoff` command (the project's sign-off), OpenROAD-fl
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` (6 threads) beside the flow through placement and stitching (8 threads), then `signoff run --early` on the stitched database and the floorplan and scan checker; 928 s (15.5 minutes) from an empty build folder at commit 9ebd4c5, 4 passed, apt installs not counted |
-| `make signoff` | the level from a clean checkout to GDS, then `signoff run signoff/skien_srr.toml` and the project's own checks (`scan-sim`, `xcheck`, `ir-bist-window`, `ir-bist`, `checks`); it fails if any of them fails |
+| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` on the 1.1 configuration and sources (6 threads) beside the flow through placement and stitching (8 threads), then `signoff run --early` on the stitched database and the floorplan and scan checker; 928 s (15.5 minutes) from an empty build folder at commit 9ebd4c5, 4 passed, apt installs not counted |
+| `make signoff` | release 1.0 from a clean checkout to GDS, `signoff run signoff/skien_srr.toml --release` and its own checks (`scan-sim`, `xcheck`, `ir-bist-window`, `ir-bist`, `checks`), then release 1.1's ECO on 1.0's database, `signoff run signoff/skien_srr_r11.toml --release` and the same own checks on it; it fails if any of them fails |
+| `make eco11-gds` | the 1.1 stages: patched sources, synthesis, cone stage, held-net route, fill and GDS in `build/eco11/pd/` |
+| `make views11`, `make views11-check` | the 1.1 hand-off views in `build/views11/`, and their checks |
+| `make eco11-slack`, `make eco11-picture` | release 1.0's worst endpoints timed on both databases, and the picture of the new cells |
 | `make gds` | the flow stages up to `build/pd/6_final.gds`, each redone only when its inputs' content changes |
 | `make views` | the hand-off views in `build/views/` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, one SDC per mode, chain order, test program description) |
 | `make scan-sim`, `make xcheck`, `make checks` | the project's own checks on the final netlist and database |
