@@ -19,3 +19,23 @@ skien_srr,setup_slack_ns,0.010229
 skien_srr,synth_cells,50191
 skien_srr,timed_endpoints,73160
 skien_srr,wire_length_um,502348
+skien_srr_r11,bench_bist_cycles,5451
+skien_srr_r11,bench_command_rate,1
+skien_srr_r11,bench_first_subread_cycles,7
+skien_srr_r11,bench_split_subread_rate,1
+skien_srr_r11,bench_subread_rate,1
+skien_srr_r11,bench_workload_from_ns,1408.2
+skien_srr_r11,bench_workload_to_ns,4936.2
+skien_srr_r11,cell_area_um2,7755.52
+skien_srr_r11,core_area_um2,37123.6
+skien_srr_r11,die_area_um2,38842.9
+skien_srr_r11,excepted_endpoints,6834
+skien_srr_r11,exceptions,24
+skien_srr_r11,hold_slack_ns,0.006385
+skien_srr_r11,max_delays_ns,51.176
+skien_srr_r11,period_ns,1.176
+skien_srr_r11,power_mw,45.5803
+skien_srr_r11,setup_slack_ns,0.010173
+skien_srr_r11,synth_cells,50052
+skien_srr_r11,timed_endpoints,73238
+skien_srr_r11,wire_length_um,504135

@@ -96,6 +96,7 @@ Release 1.1 is revision 1.1 of the design: `IRQ_STATUS` and `IRQ_ENABLE` bit 3 f
 | static IR drop, workload | 2.4% at the load | 1.27% VDD, 0.96% VSS | run 09, `signoff` ir |
 | power at the workload | | 45.6 mW | run 09, `signoff` power |
 | scan chains | lengths within 2%, lockups at every crossing | 16 of 512 to 518 flops (1.16%), 109 lockups; shift simulation passes on all 16 | run 09, `make scan-sim` |
+| own checks on the 1.1 database | all pass | utilization 53.8%, SLVT 3.77%, chains equal to the 1.1 chain file, macro clock pins within 50 ps, IR at 1.25 times 10.03 mV (workload), 13.45 mV (BIST), 1.52 mV (shift); four-state reset check passes | run 09, `make signoff-1.1` |
 | bench, coverage, mutants on the 1.1 sources | pass, 90%, 26 of 30 and 14 of 20 | 12 of 12 runs; 98.3% of lines, 97.3% of branches; 27 of 30, 19 of 20 control | run 09, `signoff` |
 
 ## Release 1.0
