@@ -150,3 +150,15 @@ Of the 366 setup endpoints under 100 ps, three lost more than 1 ps, 3.7 ps at mo
      - 1.27 / 0.96%
 
 The picture ``skien_srr_r11_eco.png`` shows the 90 new cells on the final layout, registers ringed red: the clk side of bit 3 beside the completion port on the east edge, the register file's cluster in the south-west, and the buffers of the request, acknowledge and reset wires between them. Figures at the macro pins, macro power and IR drop rest on the typical-only SRAM views and are estimates.
+
+Sign-off
+--------
+
+The first sign-off of this database (``make signoff-1.1``) passed all 29 checks that ran and stopped on the record, since ``runs/signoff.csv`` had no row for the 1.1 configuration. A recording run (``--record``, ``build/signoff/r11-record``) wrote the rows, and the release run on the same database gave::
+
+    signoff run signoff/skien_srr_r11.toml --release --out build/signoff/r11
+    SIGNOFF PASS skien_srr_r11: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The own checks of 1.1 all passed: the shift simulation of the 16 chains from the 1.1 chain file and netlist, the four-state reset check, the BIST window and BIST IR run, and ``checks`` (5 of 5). ``make views11-check`` passed its four checks on the 1.1 views.
+
+Not run: a clean-checkout ``make signoff`` of both releases, the floorplan and scan checker on the 1.1 database, and CI after the move of its function checks to the 1.1 configuration.

@@ -8,7 +8,7 @@ The picture is the routed design of run 08 (241.38 x 160.92 um): the macro row a
 
 ## Status
 
-Two releases stand. Release 1.0 is the design of run 08, and release 1.1 is a functional ECO on its routed layout (run 09), which adds `IRQ_STATUS` bit 3 for backend-error completions and changes `ID` and `IDCODE`. On the ECO database of run 09, `signoff run signoff/skien_srr_r11.toml` passed all 29 checks that it ran, the only error being the missing row of runs/signoff.csv that the release bars compare with; the row is now recorded (see Release 1.1 for the release run). The own checks of 1.1 are listed there too.
+Two releases stand. Release 1.0 is the design of run 08, and release 1.1 is a functional ECO on its routed layout (run 09), which adds `IRQ_STATUS` bit 3 for backend-error completions and changes `ID` and `IDCODE`. On the ECO database of run 09, `signoff run signoff/skien_srr_r11.toml --release` gives SIGNOFF PASS (30 passed), and every own check of 1.1 passes. No clean-checkout `make signoff` of both releases has been run yet.
 
 For release 1.0, the RTL is frozen (see below), and `signoff run signoff/skien_srr.toml --release` gives SIGNOFF PASS on the database of run 08, with every own check passing on it (`runs/r08_eco_reroute.rst`). Run 08 is the flow of commit bb14c91. Its stages through detailed routing are those of run 07, whose input digests equal that commit's, and its ECO stage repaired the routed database and routed it again from its guides. `make signoff` from a clean checkout of bb14c91 gave the same databases byte for byte from global routing to the final stage, SIGNOFF PASS and all five own checks passing, in about three hours at 8 threads. The design is flat, so the requirements' rules for a hierarchy (flat timing across levels, an IR budget shared between levels) apply with one level. Figures at the macro pins, macro power and IR drop rest on the typical-only SRAM views and are estimates.
 
@@ -79,7 +79,7 @@ The cells of run 08's final database, counted by `scripts/cell_counts.tcl`, add 
 
 ## Release 1.1
 
-Release 1.1 is revision 1.1 of the design: `IRQ_STATUS` and `IRQ_ENABLE` bit 3 for read completions with status backend error, `ID` 0x5352_0101 and `IDCODE` 0x2535_2001 (version 2). It is a functional ECO on the routed layout of release 1.0, made by run 09 (`runs/r09_functional_eco.rst`). `rtl/`, `tb/` and `tests/unit/` stay at 1.0, and the patches in `eco/` give the 1.1 sources under `build/eco11/src`. `make signoff` builds and signs off release 1.0 and then release 1.1 on its database, each with its own checks; `make views11` builds the 1.1 views into `build/views11/`.
+Release 1.1 is revision 1.1 of the design: `IRQ_STATUS` and `IRQ_ENABLE` bit 3 for read completions with status backend error, `ID` 0x5352_0101 and `IDCODE` 0x2535_2001 (version 2). It is a functional ECO on the routed layout of release 1.0, made by run 09 (`runs/r09_functional_eco.rst`). `rtl/`, `tb/` and `tests/unit/` stay at 1.0, and the patches in `eco/` give the 1.1 sources under `build/eco11/src`. `make signoff` builds and signs off release 1.0 and then release 1.1 on its database, each with its own checks. On run 09, `signoff run signoff/skien_srr_r11.toml --release` gave SIGNOFF PASS (30 passed, `build/signoff/r11`) after a recording run (`--record`, 29 passed). `make views11` built the 1.1 views into `build/views11/`, and `make views11-check` passed all four of its checks on them: the 12 timing sessions within 2 ps of sign-off, the models' port slacks within 3 ps, the shift of all 16 chains from the 1.1 chain file, and BIST through APB and the TAP.
 
 | Target | Specification or goal | Measured | Run |
 |---|---|---|---|
