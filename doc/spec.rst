@@ -573,5 +573,5 @@ Releases
      - 5672b22
      - signed off on the database of run 08, whose flow files are those of this commit (SIGNOFF PASS with the release bars)
    * - 1.1
-     - the commit that records run 09 (README, release 1.1)
+     - d4a2fc3
      - functional ECO on the routed database of release 1.0, run 09 (SIGNOFF PASS with the release bars on the 1.1 configuration)

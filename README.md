@@ -79,7 +79,7 @@ The cells of run 08's final database, counted by `scripts/cell_counts.tcl`, add 
 
 ## Release 1.1
 
-Release 1.1 is revision 1.1 of the design: `IRQ_STATUS` and `IRQ_ENABLE` bit 3 for read completions with status backend error, `ID` 0x5352_0101 and `IDCODE` 0x2535_2001 (version 2). It is a functional ECO on the routed layout of release 1.0, made by run 09 (`runs/r09_functional_eco.rst`). `rtl/`, `tb/` and `tests/unit/` stay at 1.0, and the patches in `eco/` give the 1.1 sources under `build/eco11/src`. `make signoff` builds and signs off release 1.0 and then release 1.1 on its database, each with its own checks. On run 09, `signoff run signoff/skien_srr_r11.toml --release` gave SIGNOFF PASS (30 passed, `build/signoff/r11`) after a recording run (`--record`, 29 passed). `make views11` built the 1.1 views into `build/views11/`, and `make views11-check` passed all four of its checks on them: the 12 timing sessions within 2 ps of sign-off, the models' port slacks within 3 ps, the shift of all 16 chains from the 1.1 chain file, and BIST through APB and the TAP.
+Release 1.1 is commit d4a2fc3, revision 1.1 of the design: `IRQ_STATUS` and `IRQ_ENABLE` bit 3 for read completions with status backend error, `ID` 0x5352_0101 and `IDCODE` 0x2535_2001 (version 2). It is a functional ECO on the routed layout of release 1.0, made by run 09 (`runs/r09_functional_eco.rst`). `rtl/`, `tb/` and `tests/unit/` stay at 1.0, and the patches in `eco/` give the 1.1 sources under `build/eco11/src`. `make signoff` builds and signs off release 1.0 and then release 1.1 on its database, each with its own checks. On run 09, `signoff run signoff/skien_srr_r11.toml --release` gave SIGNOFF PASS (30 passed, `build/signoff/r11`) after a recording run (`--record`, 29 passed). `make views11` built the 1.1 views into `build/views11/`, and `make views11-check` passed all four of its checks on them: the 12 timing sessions within 2 ps of sign-off, the models' port slacks within 3 ps, the shift of all 16 chains from the 1.1 chain file, and BIST through APB and the TAP.
 
 | Target | Specification or goal | Measured | Run |
 |---|---|---|---|
