@@ -161,4 +161,4 @@ The first sign-off of this database (``make signoff-1.1``) passed all 29 checks 
 
 The own checks of 1.1 all passed: the shift simulation of the 16 chains from the 1.1 chain file and netlist, the four-state reset check, the BIST window and BIST IR run, and ``checks`` (5 of 5). ``make views11-check`` passed its four checks on the 1.1 views.
 
-Not run: a clean-checkout ``make signoff`` of both releases, the floorplan and scan checker on the 1.1 database, and CI after the move of its function checks to the 1.1 configuration.
+``bash .ci/run`` from a fresh clone of commit 450160f, with an empty build folder and an empty HOME, passed 4 of 4 in about 13 minutes, its function checks on the 1.1 configuration. Not run: a clean-checkout ``make signoff`` of both releases, and the floorplan and scan checker on the 1.1 database.
