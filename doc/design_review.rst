@@ -183,7 +183,7 @@ The plan of the functional ECO for revision 1.1 (``IRQ_STATUS`` bit 3 for backen
      - medium
      - Each first stage sits directly ahead of its own second stage inside a segment of its own skew group, and the new flops are spread so that no chain passes the 2% limit.
      - floorplan and scan check, shift simulation from the 1.1 chain file, ``crossings`` in sign-off
-     - closed, run 09: the nine flops enter chains 3, 4 and 15 between flops of their own skew group, chains 512 to 518 (1.16%), ``crossings`` passes, ``make scan-sim`` passes on all 16 chains from the 1.1 chain file. The floorplan and scan checker was not run on the 1.1 database
+     - closed, run 09: the nine flops enter chains 3, 4 and 15 between flops of their own skew group, chains 512 to 518 (1.16%), ``crossings`` passes, ``make scan-sim`` passes on all 16 chains from the 1.1 chain file. ``make check-floorplan`` on the 1.1 database (run 09's ``7_final.odb``): 16 passed, chains traced 16 of 16, 512 to 518 flops (1.2% apart), 0 of 8,212 scan flops on no chain
    * - E3
      - The new event registers placed beside the counters hang on a counter's gated clock, so bit 3 is set late or never. Equivalence fails only after routing.
      - medium

@@ -16,7 +16,7 @@ IR_BIST_OUT ?= build/signoff/bist_ir
 IR_BIST_CONFIG ?= signoff/skien_srr_bist_ir.toml
 IR_BIST_POWER_FILE ?= $(IR_BIST_OUT)/power/instances.tsv
 
-.PHONY: checks check-utilization check-vt check-chains check-clocks check-ir ir-bist ir-bist-window ir-layers ir-pictures
+.PHONY: checks check-utilization check-vt check-chains check-floorplan check-clocks check-ir ir-bist ir-bist-window ir-layers ir-pictures
 
 checks:
 	@passed=0; failed=0; \
@@ -42,6 +42,11 @@ check-vt:
 check-chains:
 	@mkdir -p $(CHECKS_DIR)
 	@set -o pipefail; ODB=$(ODB) CHAIN_FILE=$(CHAIN_FILE) $(CHECKS_OPENROAD) scripts/check_chains.tcl 2>&1 | tee $(CHECKS_DIR)/chains.txt
+
+# the floorplan and scan checker of CI, on a final database (ODB); it is not one of the five checks
+check-floorplan:
+	@mkdir -p $(CHECKS_DIR)
+	@set -o pipefail; FLOORPLAN_DB=$(ODB) $(CHECKS_OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(CHECKS_DIR)/floorplan.txt
 
 check-clocks:
 	@mkdir -p $(CHECKS_DIR)

@@ -81,10 +81,18 @@ $(VIEW).v $(VIEW)_lvs.v &: $(VIEWS_DB) flow/views_netlist.tcl $(VIEWS_SETUP)
 	  $(VIEWS_OPENROAD) -log $(VIEWS_LOGS)/netlist.log flow/views_netlist.tcl
 
 # VIEWS_PARASITICS=estimate lets a placed database stand in while the routed one is built
+# write_spef stamps the header with the time of writing; the view carries a fixed *DATE, so that two
+# builds of one database give the same bytes. A header without exactly one *DATE line stops the rule.
+SPEF_DATE := *DATE "00:00:00 Thursday January 1, 1970"
 $(VIEW).spef: $(VIEWS_DB) flow/views_spef.tcl $(VIEWS_SETUP) $(VIEWS_SEQUENTIAL)
 	@mkdir -p $(@D) $(VIEWS_LOGS)
-	VIEWS_DB=$(VIEWS_DB) VIEWS_OUTPUT=$@ VIEWS_PARASITICS=$(VIEWS_PARASITICS) \
+	VIEWS_DB=$(VIEWS_DB) VIEWS_OUTPUT=$@.raw VIEWS_PARASITICS=$(VIEWS_PARASITICS) \
 	  $(VIEWS_OPENROAD) -log $(VIEWS_LOGS)/spef.log flow/views_spef.tcl
+	@test "$$(head -n 10 $@.raw | grep -c '^\*DATE "')" = 1 || \
+	  { echo "$@.raw: not one *DATE line in the first 10 lines"; exit 1; }
+	sed '1,10s/^\*DATE ".*"$$/$(SPEF_DATE)/' $@.raw > $@.part
+	rm $@.raw
+	mv $@.part $@
 
 $(VIEWS_DIR)/skien_srr_%.lib: $(VIEWS_DB) $(VIEW).spef flow/views_model.tcl $(VIEWS_SETUP) $(VIEWS_SEQUENTIAL) \
   constraints/views.sdc constraints/func.sdc $(VIEW_CONSTRAINTS)

@@ -161,4 +161,6 @@ The first sign-off of this database (``make signoff-1.1``) passed all 29 checks 
 
 The own checks of 1.1 all passed: the shift simulation of the 16 chains from the 1.1 chain file and netlist, the four-state reset check, the BIST window and BIST IR run, and ``checks`` (5 of 5). ``make views11-check`` passed its four checks on the 1.1 views.
 
-``bash .ci/run`` from a fresh clone of commit 450160f, with an empty build folder and an empty HOME, passed 4 of 4 in about 13 minutes, its function checks on the 1.1 configuration. Not run: a clean-checkout ``make signoff`` of both releases, and the floorplan and scan checker on the 1.1 database.
+``bash .ci/run`` from a fresh clone of commit 450160f, with an empty build folder and an empty HOME, passed 4 of 4 in about 13 minutes, its function checks on the 1.1 configuration. Not run at that commit: a clean-checkout ``make signoff`` of both releases, and the floorplan and scan checker on the 1.1 database.
+
+The floorplan and scan checker, ``make check-floorplan ODB=build/eco11/pd/7_final.odb CHECKS_DIR=build/checks11``, passed 16 of 16 on run 09's database: outline 241.38 x 160.92 um, utilization 53.8%, keep-out empty, 10 macros and their channels as in 1.0, no signal above M7, 16 of 16 chains traced from ``scan_in`` to ``scan_out``, 512 to 518 flops (1.2% apart), 0 of 8,212 scan flops on no chain. On run 08's database it gives 16 passed with 512 to 513 flops and 8,203 scan flops.

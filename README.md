@@ -66,7 +66,7 @@ The cells of run 08's final database, counted by `scripts/cell_counts.tcl`, add 
 
 - Hold at FF has 6.4 ps of margin in both releases (run 08: 6.42 ps, run 09: 6.39 ps). A block's hold in flat chip timing has read 4 to 6 ps worse than alone on this kit ('signoff help closing'), and the ECO took none of that margin, so the chip top must time the block flat and keep this margin in view (integration notes).
 - Release 1.1's route holds every untouched net, but held wires that cross a new cell are only found by the router's markers or by the cone stage's geometric check, and each attempt that ends with a marker costs 7 to 14 minutes (run 09: three attempts, 22 minutes, 198 nets). A fourth attempt is not made: the stage fails, and the fall-back to release 1.0's route of every net is not scripted.
-- The flow's `6_final.gds` and `7_final.gds` carry KLayout's time of streaming in the library and cell records and so differ between builds in those dates alone (1,206 bytes between two clean builds of 1.0; a KLayout XOR of the two layouts finds 0 shapes on all 43 layers). The hand-off `skien_srr.gds` has them set to zero by `scripts/gds_timestamps.py` and is the same bytes on every build. The SPEF view still carries its `*DATE` line.
+- The flow's `6_final.gds` and `7_final.gds` carry KLayout's time of streaming in the library and cell records and so differ between builds in those dates alone (1,206 bytes between two clean builds of 1.0; a KLayout XOR of the two layouts finds 0 shapes on all 43 layers). The hand-off `skien_srr.gds` has them set to zero by `scripts/gds_timestamps.py` and is the same bytes on every build. `write_spef` stamps its `*DATE` line likewise; two extractions of run 08's database differed in that line alone, and the SPEF view is written with a fixed date.
 - The ECO stage of release 1.0 routes the whole block again from its guides, about 58 minutes at 8 threads however few nets change (run 08: 130 new cells, 254 changed nets). Routing only the changed nets stopped twice on pins of untouched nets (DRT-1231, runs 06b and 07), and an in-session retry left 618 markers (run 07c).
 - Sign-off times the slow and the fast corner on one set of extraction rules, so wire capacitance is the same at both (87.79 pF, run 08), which its report notes.
 - The timing models leave the 5% derates out of their arcs, so the chip top should time the block's port paths flat (integration notes).
@@ -138,6 +138,7 @@ The tools needed are the `signoff` command (the project's sign-off), OpenROAD-fl
 | `make gds` | the flow stages up to `build/pd/6_final.gds`, each redone only when its inputs' content changes |
 | `make views` | the hand-off views in `build/views/` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, one SDC per mode, chain order, test program description) |
 | `make scan-sim`, `make xcheck`, `make checks` | the project's own checks on the final netlist and database |
+| `make check-floorplan` | the floorplan and scan checker of CI on a final database (`ODB=`, default 1.0's; for 1.1 `ODB=build/eco11/pd/7_final.odb CHECKS_DIR=build/checks11`) |
 | `make bumps` | the bump feed points in `signoff/skien_srr.bumps.toml`, from the power grid |
 | `make model` | both Murphi models (outside CI) |
 | `tests/unit/run.sh`, `tests/unit/run_core.sh`, `tests/unit/run_splitter.sh` | unit testbenches |
