@@ -1,13 +1,20 @@
+# The hand-off views are those of the current release, 1.1: the ECO database, its layout, chain file,
+# sign-off report and patched design. VIEWS10 gives release 1.0's from run 08's database.
+# ECO11_PD and ECO11_SIGNOFF_OUT come from mk/eco.mk and mk/signoff.mk, read before this file.
 VIEWS_DIR ?= build/views
 VIEWS_LOGS ?= build/views_logs
 VIEWS_LIBERTY ?= build/views_liberty
-VIEWS_DB ?= $(PD)/6_final.odb
-VIEWS_GDS ?= $(PD)/6_final.gds
-VIEWS_CHAINS ?= $(PD)/skien_srr_chains.txt
+VIEWS_DB ?= $(ECO11_PD)/7_final.odb
+VIEWS_GDS ?= $(ECO11_PD)/7_final.gds
+VIEWS_CHAINS ?= $(ECO11_PD)/skien_srr_chains.txt
+VIEWS_DESIGN_JSON ?= $(ECO11_JSON)
 VIEWS_PARASITICS ?= extract
 VIEWS_THREADS ?= 2
 VIEWS_CHECK ?= build/views_check
-VIEWS_SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
+VIEWS_SIGNOFF_REPORT ?= $(ECO11_SIGNOFF_OUT)/report.json
+ifeq ($(VIEWS_DB),/7_final.odb)
+$(error mk/views.mk: ECO11_PD is not set; mk/eco.mk must be read first)
+endif
 
 VIEWS_OPENROAD = VIEWS_LIBERTY=$(VIEWS_LIBERTY) FLOW_HOME=$(FLOW_HOME) PD=$(PD) openroad -exit -no_splash -threads $(VIEWS_THREADS)
 VIEWS_STA = VIEWS_LIBERTY=$(VIEWS_LIBERTY) FLOW_HOME=$(FLOW_HOME) sta -no_splash -exit -threads $(VIEWS_THREADS)
@@ -26,38 +33,32 @@ VIEWS_SEQUENTIAL := $(foreach flavour,L R SL,$(foreach corner,SS TT FF,\
   $(VIEWS_LIBERTY)/asap7sc7p5t_SEQ_$(flavour)VT_$(corner)_nldm_220123.lib))
 VIEWS_GATE_CONDITION := when : "(ENA) + (!ENA \* SE)";
 
-.PHONY: views views-only views-check views-timing views-model views-scan views-bist
+.PHONY: views views-only views-check views-timing views-model views-scan views-bist views10 views10-only views10-check
 
-# gds runs the flow through final; views-only takes the final database and layout as they stand
-views: gds
+# release 1.1: eco11-gds runs the ECO stages on 1.0's database; views-only takes the final database
+# and layout as they stand
+views: eco11-gds
 	@$(MAKE) --no-print-directory views-only
 
 views-only: $(VIEW_FILES)
 	@ls -l $(VIEW_FILES)
 
-# release 1.1
-# The same rules run in a make of their own, on the ECO database, its layout, chain file, sign-off
-# report and patched testbench.
-VIEWS11_DIR ?= build/views11
-VIEWS11_DB ?= $(ECO11_PD)/7_final.odb
-VIEWS11_GDS ?= $(ECO11_PD)/7_final.gds
-VIEWS11_CHAINS ?= $(ECO11_PD)/skien_srr_chains.txt
-VIEWS11_SIGNOFF_REPORT ?= $(ECO11_SIGNOFF_OUT)/report.json
-VIEWS11_DESIGN_JSON ?= $(ECO11_JSON)
-VIEWS11 = VIEWS_DIR=$(VIEWS11_DIR) VIEWS_LOGS=$(VIEWS11_DIR)_logs VIEWS_CHECK=$(VIEWS11_DIR)_check \
-  VIEWS_DB=$(VIEWS11_DB) VIEWS_GDS=$(VIEWS11_GDS) VIEWS_CHAINS=$(VIEWS11_CHAINS) \
-  VIEWS_SIGNOFF_REPORT=$(VIEWS11_SIGNOFF_REPORT) DESIGN_JSON=$(VIEWS11_DESIGN_JSON)
+# release 1.0
+# The same rules run in a make of their own, on run 08's database, layout, chain file, sign-off report
+# and design, into build/views10.
+VIEWS10_DIR ?= build/views10
+VIEWS10 = VIEWS_DIR=$(VIEWS10_DIR) VIEWS_LOGS=$(VIEWS10_DIR)_logs VIEWS_CHECK=$(VIEWS10_DIR)_check \
+  VIEWS_DB=$(PD)/6_final.odb VIEWS_GDS=$(PD)/6_final.gds VIEWS_CHAINS=$(PD)/skien_srr_chains.txt \
+  VIEWS_SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json VIEWS_DESIGN_JSON=$(DESIGN_JSON)
 
-.PHONY: views11 views11-only views11-check
+views10: gds
+	@$(MAKE) --no-print-directory views10-only
 
-views11: eco11-gds
-	@$(MAKE) --no-print-directory views11-only
+views10-only:
+	@$(MAKE) --no-print-directory views-only $(VIEWS10)
 
-views11-only:
-	@$(MAKE) --no-print-directory views-only $(VIEWS11)
-
-views11-check:
-	@$(MAKE) --no-print-directory views-check $(VIEWS11)
+views10-check:
+	@$(MAKE) --no-print-directory views-check $(VIEWS10)
 
 $(VIEWS_LIBERTY)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
 	@mkdir -p $(@D)
@@ -156,4 +157,4 @@ views-scan:
 	@$(MAKE) --no-print-directory scan-sim NETLIST=$(VIEW).v CHAINS=$(VIEW)_chains.txt GATESIM=$(VIEWS_CHECK)
 
 views-bist:
-	tclsh tests/views/bist_sim.tcl $(VIEW).v $(DESIGN_JSON) $(VIEWS_CHECK)/bist $(VIEWS_CHECK)/bist.txt
+	tclsh tests/views/bist_sim.tcl $(VIEW).v $(VIEWS_DESIGN_JSON) $(VIEWS_CHECK)/bist $(VIEWS_CHECK)/bist.txt

@@ -79,7 +79,7 @@ The cells of run 08's final database, counted by `scripts/cell_counts.tcl`, add 
 
 ## Release 1.1
 
-Release 1.1 is commit d4a2fc3, revision 1.1 of the design: `IRQ_STATUS` and `IRQ_ENABLE` bit 3 for read completions with status backend error, `ID` 0x5352_0101 and `IDCODE` 0x2535_2001 (version 2). It is a functional ECO on the routed layout of release 1.0, made by run 09 (`runs/r09_functional_eco.rst`). `rtl/`, `tb/` and `tests/unit/` stay at 1.0, and the patches in `eco/` give the 1.1 sources under `build/eco11/src`. `make signoff` builds and signs off release 1.0 and then release 1.1 on its database, each with its own checks. On run 09, `signoff run signoff/skien_srr_r11.toml --release` gave SIGNOFF PASS (30 passed, `build/signoff/r11`) after a recording run (`--record`, 29 passed). `make views11` built the 1.1 views into `build/views11/`, and `make views11-check` passed all four of its checks on them: the 12 timing sessions within 2 ps of sign-off, the models' port slacks within 3 ps, the shift of all 16 chains from the 1.1 chain file, and BIST through APB and the TAP.
+Release 1.1 is commit d4a2fc3, revision 1.1 of the design: `IRQ_STATUS` and `IRQ_ENABLE` bit 3 for read completions with status backend error, `ID` 0x5352_0101 and `IDCODE` 0x2535_2001 (version 2). It is a functional ECO on the routed layout of release 1.0, made by run 09 (`runs/r09_functional_eco.rst`). `rtl/`, `tb/` and `tests/unit/` stay at 1.0, and the patches in `eco/` give the 1.1 sources under `build/eco11/src`. `make signoff` builds and signs off release 1.0 and then release 1.1 on its database, each with its own checks. On run 09, `signoff run signoff/skien_srr_r11.toml --release` gave SIGNOFF PASS (30 passed, `build/signoff/r11`) after a recording run (`--record`, 29 passed). The 1.1 views were built from run 09's database into `build/views11/` (the targets were then `make views11` and `make views11-check`; `make views` and `make views-check` now build and check them in `build/views/`), and the check passed all four of its parts on them: the 12 timing sessions within 2 ps of sign-off, the models' port slacks within 3 ps, the shift of all 16 chains from the 1.1 chain file, and BIST through APB and the TAP.
 
 | Target | Specification or goal | Measured | Run |
 |---|---|---|---|
@@ -133,10 +133,10 @@ The tools needed are the `signoff` command (the project's sign-off), OpenROAD-fl
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` on the 1.1 configuration and sources (6 threads) beside the flow through placement and stitching (8 threads), then `signoff run --early` on the stitched database and the floorplan and scan checker; about 13 minutes from a fresh clone of commit 450160f with an empty build folder and an empty HOME (`bash .ci/run`, apt installs included), 4 passed |
 | `make signoff` | release 1.0 from a clean checkout to GDS, `signoff run signoff/skien_srr.toml --release` and its own checks (`scan-sim`, `xcheck`, `ir-bist-window`, `ir-bist`, `checks`), then release 1.1's ECO on 1.0's database, `signoff run signoff/skien_srr_r11.toml --release` and the same own checks on it; it fails if any of them fails |
 | `make eco11-gds` | the 1.1 stages: patched sources, synthesis, cone stage, held-net route, fill and GDS in `build/eco11/pd/` |
-| `make views11`, `make views11-check` | the 1.1 hand-off views in `build/views11/`, and their checks |
 | `make eco11-slack`, `make eco11-picture` | release 1.0's worst endpoints timed on both databases, and the picture of the new cells |
 | `make gds` | the flow stages up to `build/pd/6_final.gds`, each redone only when its inputs' content changes |
-| `make views` | the hand-off views in `build/views/` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, one SDC per mode, chain order, test program description) |
+| `make views`, `make views-check` | release 1.1's hand-off views from the ECO database in `build/views/` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, one SDC per mode, chain order, test program description), and their four checks |
+| `make views10`, `make views10-check` | the same for release 1.0, from run 08's database, in `build/views10/` |
 | `make scan-sim`, `make xcheck`, `make checks` | the project's own checks on the final netlist and database |
 | `make check-floorplan` | the floorplan and scan checker of CI on a final database (`ODB=`, default 1.0's; for 1.1 `ODB=build/eco11/pd/7_final.odb CHECKS_DIR=build/checks11`) |
 | `make bumps` | the bump feed points in `signoff/skien_srr.bumps.toml`, from the power grid |
