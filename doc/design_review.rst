@@ -201,4 +201,4 @@ The plan of the functional ECO for revision 1.1 (``IRQ_STATUS`` bit 3 for backen
      - medium
      - ``make signoff`` builds and signs off 1.0 and 1.1, each with the project's own checks. CI runs lock, design, bench, coverage and mutants on the 1.1 configuration, because the frozen ``rtl/`` and ``tb/`` cannot change 1.0's results, and it keeps the flow through placement of 1.0.
      - CI, the record of ``make signoff`` from a clean checkout
-     - partly open: CI runs the function checks on the 1.1 configuration, and mutants pass there (27 of 30, 19 of 20); ``IRQ_ENABLE[3]`` stuck fails the regfile unit testbench and the ``irq`` run. ``make signoff`` runs both releases, but no clean-checkout run of it has been made for 1.1
+     - closed: CI runs the function checks on the 1.1 configuration, and mutants pass there (27 of 30, 19 of 20); ``IRQ_ENABLE[3]`` stuck fails the regfile unit testbench and the ``irq`` run. ``make signoff THREADS=8`` from a clean checkout of commit b2d51b0 passed both releases in 4 h 2 min: SIGNOFF PASS for 1.0 (28 passed) and 1.1 (29 passed; ``lock`` not applicable without the shared lock), each with its own checks passing, setup +10.2 ps and hold +6.4 ps at FF for both (run 09 record, "Clean checkout")

@@ -164,3 +164,44 @@ The own checks of 1.1 all passed: the shift simulation of the 16 chains from the
 ``bash .ci/run`` from a fresh clone of commit 450160f, with an empty build folder and an empty HOME, passed 4 of 4 in about 13 minutes, its function checks on the 1.1 configuration. Not run at that commit: a clean-checkout ``make signoff`` of both releases, and the floorplan and scan checker on the 1.1 database.
 
 The floorplan and scan checker, ``make check-floorplan ODB=build/eco11/pd/7_final.odb CHECKS_DIR=build/checks11``, passed 16 of 16 on run 09's database: outline 241.38 x 160.92 um, utilization 53.8%, keep-out empty, 10 macros and their channels as in 1.0, no signal above M7, 16 of 16 chains traced from ``scan_in`` to ``scan_out``, 512 to 518 flops (1.2% apart), 0 of 8,212 scan flops on no chain. On run 08's database it gives 16 passed with 512 to 513 flops and 8,203 scan flops.
+
+Clean checkout
+--------------
+
+``make signoff THREADS=8`` ran from a fresh clone of commit b2d51b0 into an empty build folder, without the shared lock. It passed both releases in 14,517 s (4 h 2 min): release 1.0 from synthesis to its own checks in about 2 h 57 min, release 1.1's ECO stages, sign-off and own checks in about 1 h 19 min. Excerpt of its output::
+
+    SIGNOFF PASS skien_srr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    release 1.0: signoff and own checks passed
+    SIGNOFF PASS skien_srr_r11: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    release 1.1: signoff and own checks passed
+    releases 1.0 and 1.1: signoff and own checks passed
+
+``lock`` is not applicable there because the clone has no shared lock to compare; it passed in the runs in this workspace (30 passed for 1.1 above).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (clean checkout)
+     - Release 1.1 (clean checkout)
+   * - worst setup, SS
+     - +10.23 ps
+     - +10.17 ps
+   * - worst hold, FF
+     - +6.42 ps
+     - +6.39 ps
+   * - power at the workload
+     - 45.57 mW
+     - 45.58 mW
+   * - frozen
+     - not applicable
+     - ports, pins, pin_order, outline, placement 0 changes each; cells_added 90, nets_rerouted 195, 0 removed, resized or moved
+   * - own checks
+     - scan-sim 16 chains of 512 to 513 flops, xcheck, ir-bist-window, ir-bist, checks 5 of 5
+     - scan-sim 16 chains of 512 to 518 flops, xcheck, ir-bist-window, ir-bist, checks 5 of 5 (utilization 53.80%, IR at 1.25 times 10.03 mV workload, 13.45 mV BIST, 1.52 mV shift)
+
+The ECO route took three attempts again, as in run 09: the first two stopped with 4 and 1 router markers and 0 held nets changed, the third routed 198 of 198 nets with 56,764 held, 0 changed and 0 markers. The attempts took 643, 497 and 458 s (560, 413 and 371 s in run 09), the route stage 1,605 s.
+
+Against run 09's databases in this workspace: release 1.0's ``6_final.odb`` and every stage from placement to ``5_3_eco_repair.odb`` are the same bytes; ``1_synth.v`` differs only in the source paths of its ``src`` attributes. For 1.1, ``7_1_cone.odb``, ``7_final.v`` and the chain file are the same bytes. ``7_2_route.odb`` and ``7_final.odb`` differ as files, but DEF files written from the two final databases are the same bytes, and so are the two ``7_final.gds`` once ``scripts/gds_timestamps.py`` has zeroed their date records; the hand-off GDS of 1.1 built earlier from run 09's database is that same file. What differs inside the two database files was not examined.
+
+After the rename of the view targets (``make views`` and ``make views-check`` now build and check release 1.1's views in ``build/views/``), the views were built again from run 09's database with the SPEF's fixed date, and ``make views-check`` passed all four of its checks in 21 minutes. The views were not rebuilt from the clean checkout's database.

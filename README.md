@@ -8,7 +8,7 @@ The picture is the routed design of run 08 (241.38 x 160.92 um): the macro row a
 
 ## Status
 
-Two releases stand. Release 1.0 is the design of run 08, and release 1.1 is a functional ECO on its routed layout (run 09), which adds `IRQ_STATUS` bit 3 for backend-error completions and changes `ID` and `IDCODE`. On the ECO database of run 09, `signoff run signoff/skien_srr_r11.toml --release` gives SIGNOFF PASS (30 passed), and every own check of 1.1 passes. No clean-checkout `make signoff` of both releases has been run yet.
+Two releases stand. Release 1.0 is the design of run 08, and release 1.1 is a functional ECO on its routed layout (run 09), which adds `IRQ_STATUS` bit 3 for backend-error completions and changes `ID` and `IDCODE`. On the ECO database of run 09, `signoff run signoff/skien_srr_r11.toml --release` gives SIGNOFF PASS (30 passed), and every own check of 1.1 passes. `make signoff THREADS=8` from a clean checkout of commit b2d51b0, without the shared lock, passed both releases in 4 h 2 min: SIGNOFF PASS for 1.0 (28 passed) and for 1.1 (29 passed), `lock` not applicable there, and the own checks of both passing, with setup +10.2 ps and hold +6.4 ps at FF in each (`runs/r09_functional_eco.rst`, "Clean checkout").
 
 For release 1.0, the RTL is frozen (see below), and `signoff run signoff/skien_srr.toml --release` gives SIGNOFF PASS on the database of run 08, with every own check passing on it (`runs/r08_eco_reroute.rst`). Run 08 is the flow of commit bb14c91. Its stages through detailed routing are those of run 07, whose input digests equal that commit's, and its ECO stage repaired the routed database and routed it again from its guides. `make signoff` from a clean checkout of bb14c91 gave the same databases byte for byte from global routing to the final stage, SIGNOFF PASS and all five own checks passing, in about three hours at 8 threads. The design is flat, so the requirements' rules for a hierarchy (flat timing across levels, an IR budget shared between levels) apply with one level. Figures at the macro pins, macro power and IR drop rest on the typical-only SRAM views and are estimates.
 
@@ -65,12 +65,12 @@ The cells of run 08's final database, counted by `scripts/cell_counts.tcl`, add 
 ## Known gaps
 
 - Hold at FF has 6.4 ps of margin in both releases (run 08: 6.42 ps, run 09: 6.39 ps). A block's hold in flat chip timing has read 4 to 6 ps worse than alone on this kit ('signoff help closing'), and the ECO took none of that margin, so the chip top must time the block flat and keep this margin in view (integration notes).
-- Release 1.1's route holds every untouched net, but held wires that cross a new cell are only found by the router's markers or by the cone stage's geometric check, and each attempt that ends with a marker costs 7 to 14 minutes (run 09: three attempts, 22 minutes, 198 nets). A fourth attempt is not made: the stage fails, and the fall-back to release 1.0's route of every net is not scripted.
+- Release 1.1's route holds every untouched net, but held wires that cross a new cell are only found by the router's markers or by the cone stage's geometric check, and each attempt that ends with a marker costs 7 to 14 minutes (run 09: three attempts, 22 minutes, 198 nets; the clean-checkout run of b2d51b0 took the same three attempts in 27 minutes). A fourth attempt is not made: the stage fails, and the fall-back to release 1.0's route of every net is not scripted.
 - The flow's `6_final.gds` and `7_final.gds` carry KLayout's time of streaming in the library and cell records and so differ between builds in those dates alone (1,206 bytes between two clean builds of 1.0; a KLayout XOR of the two layouts finds 0 shapes on all 43 layers). The hand-off `skien_srr.gds` has them set to zero by `scripts/gds_timestamps.py` and is the same bytes on every build. `write_spef` stamps its `*DATE` line likewise; two extractions of run 08's database differed in that line alone, and the SPEF view is written with a fixed date.
 - The ECO stage of release 1.0 routes the whole block again from its guides, about 58 minutes at 8 threads however few nets change (run 08: 130 new cells, 254 changed nets). Routing only the changed nets stopped twice on pins of untouched nets (DRT-1231, runs 06b and 07), and an in-session retry left 618 markers (run 07c).
 - Sign-off times the slow and the fast corner on one set of extraction rules, so wire capacitance is the same at both (87.79 pF, run 08), which its report notes.
 - The timing models leave the 5% derates out of their arcs, so the chip top should time the block's port paths flat (integration notes).
-- Four drawn mutants survive, and none of them shows at the ports as the interface specifies them. A port trace of all 11 bench runs with each survivor was compared cycle by cycle with the trace without it.
+- Four drawn mutants survive, and none of them shows at the ports as the interface specifies them. A port trace of all 11 bench runs with each survivor was compared cycle by cycle with the trace without it (release 1.0's bench). The same four survive on the 1.1 sources, where the clock-gate mutant is drawn as number 11 (clean-checkout run of b2d51b0); the port-trace comparison was not repeated on the 1.1 bench.
   - 10, clock inverted at `u_regfile.g_counter[1].u_gate`: SUBREAD_COUNT counts each sub-read half a cycle early, so a read can return the next `clk` cycle's count, which the interface's rule for counter reads (a value from any `clk` cycle within the access) allows.
   - 15, `u_scoreboard.retire_select[41]` stuck at 0 for `allocated`: context 41's allocation bit is read only together with its outstanding count, which is zero from its retire until its next record, so the bit left set changes no output.
   - 24, `u_context.applied_checkerboard` stuck at 1: a fault-free context memory also passes March C- with two checkerboard backgrounds, and the other read data reaches only `cpl_data` while `cpl_valid` is low, which the interface leaves free.
@@ -101,7 +101,7 @@ Release 1.1 is commit d4a2fc3, revision 1.1 of the design: `IRQ_STATUS` and `IRQ
 
 ## Release 1.0
 
-Release 1.0 is commit 5672b22, the design of run 08 (a local tag `v1.0` marks it where one was made; a fresh clone has none), on which `signoff run signoff/skien_srr.toml --release` gives SIGNOFF PASS (29 passed). Its hand-off views were built from run 08's database by `make views` and read back by `make views-check`: the 12 sessions of four modes and three corners within 0.7 ps of sign-off's slacks, the models' port slacks within 2.1 ps of the netlist's, output hold aside, the shift of all 16 chains from the delivered chain file, and BIST through APB and the TAP with all ten macros passing.
+Release 1.0 is commit 5672b22, the design of run 08 (a local tag `v1.0` marks it where one was made; a fresh clone has none), on which `signoff run signoff/skien_srr.toml --release` gives SIGNOFF PASS (29 passed). Its hand-off views were built from run 08's database by `make views` and read back by `make views-check` (now `make views10` and `make views10-check`, into `build/views10/`): the 12 sessions of four modes and three corners within 0.7 ps of sign-off's slacks, the models' port slacks within 2.1 ps of the netlist's, output hold aside, the shift of all 16 chains from the delivered chain file, and BIST through APB and the TAP with all ten macros passing.
 
 ## RTL freeze
 
@@ -131,7 +131,7 @@ The tools needed are the `signoff` command (the project's sign-off), OpenROAD-fl
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` on the 1.1 configuration and sources (6 threads) beside the flow through placement and stitching (8 threads), then `signoff run --early` on the stitched database and the floorplan and scan checker; about 13 minutes from a fresh clone of commit 450160f with an empty build folder and an empty HOME (`bash .ci/run`, apt installs included), 4 passed |
-| `make signoff` | release 1.0 from a clean checkout to GDS, `signoff run signoff/skien_srr.toml --release` and its own checks (`scan-sim`, `xcheck`, `ir-bist-window`, `ir-bist`, `checks`), then release 1.1's ECO on 1.0's database, `signoff run signoff/skien_srr_r11.toml --release` and the same own checks on it; it fails if any of them fails |
+| `make signoff` | release 1.0 from a clean checkout to GDS, `signoff run signoff/skien_srr.toml --release` and its own checks (`scan-sim`, `xcheck`, `ir-bist-window`, `ir-bist`, `checks`), then release 1.1's ECO on 1.0's database, `signoff run signoff/skien_srr_r11.toml --release` and the same own checks on it; it fails if any of them fails. About 4 hours at 8 threads from a clean checkout of b2d51b0, both releases passing |
 | `make eco11-gds` | the 1.1 stages: patched sources, synthesis, cone stage, held-net route, fill and GDS in `build/eco11/pd/` |
 | `make eco11-slack`, `make eco11-picture` | release 1.0's worst endpoints timed on both databases, and the picture of the new cells |
 | `make gds` | the flow stages up to `build/pd/6_final.gds`, each redone only when its inputs' content changes |
