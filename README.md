@@ -130,7 +130,7 @@ The tools needed are the `signoff` command (the project's sign-off), OpenROAD-fl
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` on the 1.1 configuration and sources (6 threads) beside the flow through placement and stitching (8 threads), then `signoff run --early` on the stitched database and the floorplan and scan checker; about 13 minutes from a fresh clone of commit 450160f with an empty build folder and an empty HOME (`bash .ci/run`, apt installs included), 4 passed |
+| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` on the 1.1 configuration and sources (6 threads) beside the flow through placement and stitching (8 threads), then `signoff run --early` on the stitched database and the floorplan and scan checker; about 13 minutes from a fresh clone of commit 450160f with an empty build folder and an empty HOME (`bash .ci/run`, apt installs included), 4 passed; 990 s and 4 passed from a fresh clone of a5ada2e |
 | `make signoff` | release 1.0 from a clean checkout to GDS, `signoff run signoff/skien_srr.toml --release` and its own checks (`scan-sim`, `xcheck`, `ir-bist-window`, `ir-bist`, `checks`), then release 1.1's ECO on 1.0's database, `signoff run signoff/skien_srr_r11.toml --release` and the same own checks on it; it fails if any of them fails. About 4 hours at 8 threads from a clean checkout of b2d51b0, both releases passing |
 | `make eco11-gds` | the 1.1 stages: patched sources, synthesis, cone stage, held-net route, fill and GDS in `build/eco11/pd/` |
 | `make eco11-slack`, `make eco11-picture` | release 1.0's worst endpoints timed on both databases, and the picture of the new cells |
