@@ -8,7 +8,7 @@ CI_LOGS := build/ci
 
 SCAN_UNSTITCHED ?= 0
 
-.PHONY: ci ci-function ci-place ci-early ci-floorplan
+.PHONY: ci ci-function ci-digests ci-place ci-early ci-floorplan
 
 # The function checks run beside the flow, at thread counts that together fill 14 of the 15 cores.
 # Their log is printed once they end, so that the two do not interleave.
@@ -17,7 +17,7 @@ ci:
 	passed=0; failed=0; \
 	echo "== ci-function (in the background, log $(CI_LOGS)/function.log)"; \
 	$(MAKE) --no-print-directory ci-function > $(CI_LOGS)/function.log 2>&1 & function_pid=$$!; \
-	for step in place early floorplan; do \
+	for step in digests place early floorplan; do \
 	  echo "== ci-$$step"; \
 	  if $(MAKE) --no-print-directory ci-$$step; then \
 	    passed=$$((passed + 1)); \
@@ -40,6 +40,8 @@ ci:
 
 ci-function: eco11-src
 	signoff run $(CI_FUNCTION_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(CI_FUNCTION_THREADS)
+
+ci-digests: digests-check
 
 ci-place:
 	$(MAKE) --no-print-directory stitch THREADS=$(CI_FLOW_THREADS)
