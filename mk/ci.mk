@@ -1,7 +1,7 @@
-CI_CONFIG := signoff/skien_srr.toml
-# the function checks judge release 1.1's patched sources; the flow through placement stays release 1.0's
+CI_CONFIG := signoff/skien_srr_r12.toml
+# the function checks judge release 1.1's patched sources; the flow through placement is release 1.2's
 CI_FUNCTION_CONFIG := signoff/skien_srr_r11.toml
-CI_PLACED := $(PD)/3_stitch.odb
+CI_PLACED := $(R12_PD)/3_stitch.odb
 CI_FUNCTION_THREADS := 6
 CI_FLOW_THREADS := 8
 CI_LOGS := build/ci
@@ -15,8 +15,9 @@ SCAN_UNSTITCHED ?= 0
 ci:
 	@mkdir -p $(CI_LOGS); \
 	passed=0; failed=0; \
+	$(MAKE) --no-print-directory eco11-src || exit 1; \
 	echo "== ci-function (in the background, log $(CI_LOGS)/function.log)"; \
-	$(MAKE) --no-print-directory ci-function > $(CI_LOGS)/function.log 2>&1 & function_pid=$$!; \
+	$(MAKE) --no-print-directory ci-function -o eco11-src > $(CI_LOGS)/function.log 2>&1 & function_pid=$$!; \
 	for step in digests place early floorplan; do \
 	  echo "== ci-$$step"; \
 	  if $(MAKE) --no-print-directory ci-$$step; then \
@@ -43,8 +44,9 @@ ci-function: eco11-src
 
 ci-digests: digests-check
 
+# The 1.1 sources are patched once ahead of both, since the function checks read them meanwhile.
 ci-place:
-	$(MAKE) --no-print-directory stitch THREADS=$(CI_FLOW_THREADS)
+	$(MAKE) --no-print-directory r12-stitch -o eco11-src THREADS=$(CI_FLOW_THREADS)
 
 ci-early:
 	signoff run $(CI_CONFIG) --early $(CI_PLACED) --out build/signoff/ci-early -j 4

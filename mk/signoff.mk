@@ -10,15 +10,26 @@ ECO11_CHECKS = ODB=$(ECO11_PD)/7_final.odb CHAIN_FILE=$(ECO11_PD)/skien_srr_chai
   CHECKS_DIR=build/checks11 IR_DIR=build/ir11 DESIGN_JSON=$(ECO11_JSON) SIGNOFF_OUT=$(ECO11_SIGNOFF_OUT) \
   IR_BIST_OUT=build/signoff/r11_bist_ir IR_BIST_CONFIG=signoff/skien_srr_r11_bist_ir.toml PD=$(ECO11_PD)
 
-.PHONY: signoff signoff-1.0 signoff-1.1
+R12_SIGNOFF_OUT ?= build/signoff/r12
+R12_SIGNOFF_FLAGS ?= --release
 
-# both releases from a clean checkout: release 1.0 to GDS, the command on it, its BIST power and IR
+# the own checks of release 1.2 read its final database, chain file, netlist and sign-off runs
+R12_CHECKS = ODB=$(R12_PD)/6_final.odb CHAIN_FILE=$(R12_PD)/skien_srr_r12_chains.txt \
+  NETLIST=$(R12_PD)/6_final.v CHAINS=$(R12_PD)/skien_srr_r12_chains.txt GATESIM=build/scan_sim12 \
+  CHECKS_DIR=build/checks12 IR_DIR=build/ir12 DESIGN_JSON=$(ECO11_JSON) SIGNOFF_OUT=$(R12_SIGNOFF_OUT) \
+  IR_BIST_OUT=build/signoff/r12_bist_ir IR_BIST_CONFIG=signoff/skien_srr_r12_bist_ir.toml PD=$(R12_PD)
+
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.1-only signoff-1.2
+
+# signoff-1.1 builds releases 1.0 and 1.1 from a clean checkout: release 1.0 to GDS, the command on it, its BIST power and IR
 # run and the project's own checks; then release 1.1's ECO on 1.0's database and the same again.
 # Each part runs even when an earlier one fails, and make fails at the end if any did.
-signoff:
+signoff: signoff-1.1
+
+signoff-1.1:
 	@failed=""; \
 	$(MAKE) --no-print-directory signoff-1.0 || failed="$$failed 1.0"; \
-	$(MAKE) --no-print-directory signoff-1.1 || failed="$$failed 1.1"; \
+	$(MAKE) --no-print-directory signoff-1.1-only || failed="$$failed 1.1"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
 	echo "releases 1.0 and 1.1: signoff and own checks passed"
 
@@ -31,7 +42,7 @@ signoff-1.0: gds bumps
 	if [ -n "$$failed" ]; then echo "release 1.0 failed:$$failed"; exit 1; fi; \
 	echo "release 1.0: signoff and own checks passed"
 
-signoff-1.1: eco11-gds bumps
+signoff-1.1-only: eco11-gds bumps
 	@failed=""; \
 	signoff run signoff/skien_srr_r11.toml --out $(ECO11_SIGNOFF_OUT) -j $(THREADS) $(ECO11_SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	for check in scan-sim xcheck ir-bist-window ir-bist checks; do \
@@ -39,3 +50,14 @@ signoff-1.1: eco11-gds bumps
 	done; \
 	if [ -n "$$failed" ]; then echo "release 1.1 failed:$$failed"; exit 1; fi; \
 	echo "release 1.1: signoff and own checks passed"
+
+# release 1.2 from a clean checkout: the 1.1 synthesis implemented again on release 1.0's floorplan,
+# the command on it, its BIST power and IR run, and the own checks of 1.1 with the hold buffer count
+signoff-1.2: r12-gds bumps
+	@failed=""; \
+	signoff run signoff/skien_srr_r12.toml --out $(R12_SIGNOFF_OUT) -j $(THREADS) $(R12_SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	for check in scan-sim xcheck ir-bist-window ir-bist checks check-hold-buffers; do \
+	  $(MAKE) --no-print-directory $$check $(R12_CHECKS) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "release 1.2 failed:$$failed"; exit 1; fi; \
+	echo "release 1.2: signoff and own checks passed"

@@ -1,19 +1,20 @@
-# The hand-off views are those of the current release, 1.1: the ECO database, its layout, chain file,
-# sign-off report and patched design. VIEWS10 gives release 1.0's from run 08's database.
-# ECO11_PD and ECO11_SIGNOFF_OUT come from mk/eco.mk and mk/signoff.mk, read before this file.
+# The hand-off views are those of the current release, 1.2: its final database, layout, chain file,
+# sign-off report and design. VIEWS11 gives release 1.1's from its ECO database and VIEWS10 release
+# 1.0's from run 08's. R12_PD, ECO11_PD and the sign-off folders come from mk/r12.mk, mk/eco.mk and
+# mk/signoff.mk, read before this file.
 VIEWS_DIR ?= build/views
 VIEWS_LOGS ?= build/views_logs
 VIEWS_LIBERTY ?= build/views_liberty
-VIEWS_DB ?= $(ECO11_PD)/7_final.odb
-VIEWS_GDS ?= $(ECO11_PD)/7_final.gds
-VIEWS_CHAINS ?= $(ECO11_PD)/skien_srr_chains.txt
+VIEWS_DB ?= $(R12_PD)/6_final.odb
+VIEWS_GDS ?= $(R12_PD)/6_final.gds
+VIEWS_CHAINS ?= $(R12_PD)/skien_srr_r12_chains.txt
 VIEWS_DESIGN_JSON ?= $(ECO11_JSON)
 VIEWS_PARASITICS ?= extract
 VIEWS_THREADS ?= 2
 VIEWS_CHECK ?= build/views_check
-VIEWS_SIGNOFF_REPORT ?= $(ECO11_SIGNOFF_OUT)/report.json
-ifeq ($(VIEWS_DB),/7_final.odb)
-$(error mk/views.mk: ECO11_PD is not set; mk/eco.mk must be read first)
+VIEWS_SIGNOFF_REPORT ?= $(R12_SIGNOFF_OUT)/report.json
+ifeq ($(VIEWS_DB),/6_final.odb)
+$(error mk/views.mk: R12_PD is not set; mk/r12.mk must be read first)
 endif
 
 VIEWS_OPENROAD = VIEWS_LIBERTY=$(VIEWS_LIBERTY) FLOW_HOME=$(FLOW_HOME) PD=$(PD) openroad -exit -no_splash -threads $(VIEWS_THREADS)
@@ -33,15 +34,31 @@ VIEWS_SEQUENTIAL := $(foreach flavour,L R SL,$(foreach corner,SS TT FF,\
   $(VIEWS_LIBERTY)/asap7sc7p5t_SEQ_$(flavour)VT_$(corner)_nldm_220123.lib))
 VIEWS_GATE_CONDITION := when : "(ENA) + (!ENA \* SE)";
 
-.PHONY: views views-only views-check views-timing views-model views-scan views-bist views10 views10-only views10-check
+.PHONY: views views-only views-check views-timing views-model views-scan views-bist views10 views10-only views10-check \
+  views11 views11-only views11-check
 
-# release 1.1: eco11-gds runs the ECO stages on 1.0's database; views-only takes the final database
-# and layout as they stand
-views: eco11-gds
+# release 1.2: r12-gds runs its stages; views-only takes the final database and layout as they stand
+views: r12-gds
 	@$(MAKE) --no-print-directory views-only
 
 views-only: $(VIEW_FILES)
 	@ls -l $(VIEW_FILES)
+
+# release 1.1
+# The same rules run in a make of their own, on the ECO database of 1.1, into build/views11.
+VIEWS11_DIR ?= build/views11
+VIEWS11 = VIEWS_DIR=$(VIEWS11_DIR) VIEWS_LOGS=$(VIEWS11_DIR)_logs VIEWS_CHECK=$(VIEWS11_DIR)_check \
+  VIEWS_DB=$(ECO11_PD)/7_final.odb VIEWS_GDS=$(ECO11_PD)/7_final.gds VIEWS_CHAINS=$(ECO11_PD)/skien_srr_chains.txt \
+  VIEWS_SIGNOFF_REPORT=$(ECO11_SIGNOFF_OUT)/report.json VIEWS_DESIGN_JSON=$(ECO11_JSON)
+
+views11: eco11-gds
+	@$(MAKE) --no-print-directory views11-only
+
+views11-only:
+	@$(MAKE) --no-print-directory views-only $(VIEWS11)
+
+views11-check:
+	@$(MAKE) --no-print-directory views-check $(VIEWS11)
 
 # release 1.0
 # The same rules run in a make of their own, on run 08's database, layout, chain file, sign-off report
