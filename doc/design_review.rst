@@ -202,3 +202,49 @@ The plan of the functional ECO for revision 1.1 (``IRQ_STATUS`` bit 3 for backen
      - ``make signoff`` builds and signs off 1.0 and 1.1, each with the project's own checks. CI runs lock, design, bench, coverage and mutants on the 1.1 configuration, because the frozen ``rtl/`` and ``tb/`` cannot change 1.0's results, and it keeps the flow through placement of 1.0.
      - CI, the record of ``make signoff`` from a clean checkout
      - closed: CI runs the function checks on the 1.1 configuration, and mutants pass there (27 of 30, 19 of 20); ``IRQ_ENABLE[3]`` stuck fails the regfile unit testbench and the ``irq`` run. ``make signoff THREADS=8`` from a clean checkout of commit b2d51b0 passed both releases in 4 h 2 min: SIGNOFF PASS for 1.0 (28 passed) and 1.1 (29 passed; ``lock`` not applicable without the shared lock), each with its own checks passing, setup +10.2 ps and hold +6.4 ps at FF for both (run 09 record, "Clean checkout")
+
+Review of release 1.2
+---------------------
+
+The plan of release 1.2, revision 1.1 implemented again on the same floorplan for hold margin at FF, was reviewed against the requirements and release 1.1's records and scripts. Each finding was shown with a failing case, and the plan was corrected. The statuses are those of run 10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 17 5
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - H1
+     - Run 09 added 90 cells and needed all three attempts of the held-net route (4, 1, then 0 markers), as did the clean-checkout run, from held M1 and M2 wires over new cells that the 36 nm check missed. A repair with more margin adds more cells, so the stage fails at the end of a three-hour build.
+     - high
+     - The check compared held shapes with a new cell's metal on the same layer only, and the three cells named had metal on M1 alone, so held M2 wires over their pins were never listed; held clock nets were neither listed nor released. Release 1.2 lists every held net, clock nets included, with an M1 to M3 shape over a new or resized cell padded by a site along the row (``flow/r12_held_nets.tcl``), lets attempts go on while each names new held nets up to 3 and one more per 50 cells (at most 8), and falls back to a repair at 5.5 ps more hold margin and the route of every net from its guides.
+     - the attempt table of the run 10 record, a build with the fall-back forced
+     - open
+   * - H2
+     - The port delays count from the register nearest the mean arrival, which the hand-off SDC names by pin, so every mode's file changes with a new tree. The mean insertion delay also moves with the tree (run 06: 392.6 to 378.4 ps at SS), and a chip balanced to 1.1's latency loses hold at the boundary.
+     - high
+     - The same modes and budgets are promised, not the same file. The SDCs and the LEF are compared with release 1.1's with the reference pins masked, and the tree centres its branches on release 1.0's latency at the tree stage. The integration notes give the mean insertion delay of both releases at each corner.
+     - the interface comparison against release 1.1, ``make views-check`` on the 1.2 views, the latency table of the integration notes
+     - open
+   * - H3
+     - A clean build of unchanged commits already differs in 1.1's routed database files, the GDS dates and the ``src`` paths of the synthesized netlist, and showing that 1.0 and 1.1 still rebuild the same takes their whole four-hour build beside 1.2's.
+     - medium
+     - Release 1.2's changed stages are scripts of their own with a build folder of their own, and no input of a 1.0 or 1.1 stage changes. CI compares the committed input digests of every 1.0 and 1.1 stage, with the tool versions, in seconds (``make digests-check``).
+     - CI's digest check, seen to fail on a changed ``flow/cts.tcl`` and on a missing input
+     - closed: 21 stages and 3 tools the same at the head; a comment added to ``flow/cts.tcl`` failed the check
+   * - H4
+     - 1,288 of 4,752 hold buffers were taken to sit on macro inputs, and a goal of 3,500 would ask the rest to fall by 36% while the worst FF endpoints are functional D pins that restitching cannot reach.
+     - medium
+     - Release 1.1's hold buffers were classed by the endpoints that they serve before the run: 1,533 scan inputs, 2,702 D pins, 23 macro pins and 497 mixed, with no buffer on a macro net (1,288 is the count of macro input pins). The goal is the firm bound of 4,757, and the run record states the estimate from the classification and the tree trials.
+     - the classification and estimate in the run 10 record, ``make check-hold-buffers`` on the final database
+     - open
+   * - H5
+     - A hold buffer on a macro's shared address net costs about 2 ps of SS setup for each ps of FF hold, and ``u_bitmap_3.u_macro/addr_in[3]`` has +12.8 ps of setup.
+     - medium
+     - Setup and hold of all 1,288 macro inputs were listed on 1.1's database: every input that needs hold delay has 300 ps of setup or more, and ``addr_in[3]`` has +298 ps of hold. Hold repair leaves the macro nets alone, so that delay goes on the fill and BIST sources, and ``u_bitmap_3``'s clock gets one buffer more for its setup.
+     - the macro input table of the run 10 record, sign-off timing, ``make check-clocks``
+     - open
