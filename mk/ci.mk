@@ -1,7 +1,7 @@
 CI_CONFIG := signoff/skien_srr_r12.toml
 # the function checks judge release 1.1's patched sources; the flow through placement is release 1.2's
 CI_FUNCTION_CONFIG := signoff/skien_srr_r11.toml
-CI_PLACED := $(R12_PD)/3_stitch.odb
+CI_PLACED = $(R12_PD)/3_stitch.odb
 CI_FUNCTION_THREADS := 6
 CI_FLOW_THREADS := 8
 CI_LOGS := build/ci
