@@ -96,6 +96,7 @@ dict for {name state} $cells_after {
     error "legalization moved $name, which was locked"
   } elseif {[lindex $state 1] ne $master} {
     lappend swapped $name
+    dict set replaced $name 1
   }
 }
 dict for {name state} $cells_before {
@@ -106,7 +107,7 @@ dict for {name state} $cells_before {
 
 # routing to be redone
 # The held-net route of the next stage routes the changed nets and holds every other wire, so
-# the changed nets and the new and resized cells are listed for it. Each net keeps its guides, which
+# the changed nets and the new, resized and swapped cells are listed for it. Each net keeps its guides, which
 # the fall-back route of every net needs.
 set rerouted {}
 dict for {name terms} [net_pins] {
@@ -126,17 +127,29 @@ global_route -end_incremental
 # access points for the new and resized cells, which the held-net route needs
 pin_access
 
+# The incremental global route takes the wires off nets that it routes again, threshold swaps
+# among them, so every net left without a wire is routed as well.
+set unwired {}
+set listed [dict create {*}[concat {*}[lmap name $rerouted {list $name 1}]]]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL" || [dict exists $listed [$net getName]]} continue
+  if {[$net getBTermCount] + [llength [$net getITerms]] > 1 && ![$net isConnectedByAbutment]} {
+    lappend rerouted [$net getName]
+    lappend unwired [$net getName]
+  }
+}
+
 set stream [open $pd/${stem}_nets.txt w]
 puts $stream [join [lsort $rerouted] \n]
 close $stream
 set stream [open $pd/${stem}_cells.txt w]
-puts $stream [join [lsort [concat $added $resized]] \n]
+puts $stream [join [lsort [concat $added $resized $swapped]] \n]
 close $stream
 
 set report [open $pd/reports/${stem}_changes.txt w]
 puts $report "added [llength $added], resized [llength $resized], threshold swaps [llength $swapped],\
-  removed [llength $removed], nets changed [llength $rerouted]"
-foreach {label names} [list added $added resized $resized swapped $swapped removed $removed changed $rerouted] {
+  removed [llength $removed], nets changed [llength $rerouted], of them without a wire after the global route [llength $unwired]"
+foreach {label names} [list added $added resized $resized swapped $swapped removed $removed changed $rerouted unwired $unwired] {
   foreach name $names {
     puts $report "$label $name"
   }

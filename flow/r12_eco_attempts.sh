@@ -118,16 +118,26 @@ for attempt in $(seq 1 "$cap"); do
     echo "r12 eco route: no count of held nets named in $stem.txt"
     exit 1
   fi
+  # An attempt that leaves no fewer markers than the one before is not converging (run 10: 8, then
+  # 70 after 23 more nets were released), and each costs about half the route of every net.
+  markers=$(field "$stem.txt" 'router markers')
+  stalled=0
+  if [ "$attempt" -gt 1 ] && [[ $markers =~ ^[0-9]+$ ]] && [ "$markers" -ge "$previous_markers" ]; then
+    stalled=1
+  fi
   if [ "$named" = 0 ]; then
     result="names no held net"
+  elif [ "$stalled" = 1 ]; then
+    result="markers not falling"
   elif [ "$attempt" -eq "$cap" ]; then
     result="cap reached"
   else
     result="releases $named"
   fi
   row "$attempt" "$(field "$stem.txt" 'nets routed')" "$(field "$stem.txt" 'nets held')" \
-    "$(field "$stem.txt" 'router markers')" "$named" $((SECONDS - start)) "$result"
-  if [ "$named" = 0 ] || [ "$attempt" -eq "$cap" ]; then
+    "$markers" "$named" $((SECONDS - start)) "$result"
+  previous_markers=$markers
+  if [ "$named" = 0 ] || [ "$stalled" = 1 ] || [ "$attempt" -eq "$cap" ]; then
     fall_back "attempt $attempt $result"
     exit
   fi

@@ -113,10 +113,12 @@ if {[dict size $routed_names] == 0} {
   error "$::env(ECO_ROUTE_NETS) lists no net"
 }
 
-# New cells come without access points, so the session that places them runs pin_access.
+# New cells come without access points, so the session that places them runs pin_access. Macro
+# pins keep none in the database, and the router finds its own access to them.
 set no_access {}
 dict for {name net} $routed_names {
   foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
     if {[llength [$iterm getPrefAccessPoints]] == 0} {
       lappend no_access [$iterm getName]
     }

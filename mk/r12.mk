@@ -42,7 +42,8 @@ r12-stitch: r12-place
 # placement estimate). Scan inputs are repaired to a margin of their own (flow/r12_hold.tcl). The
 # repair on the routed database is followed by the held-net route, which moves slack by a
 # picosecond or so; its fall-back routes every net again, which lost 5.5 ps in run 08, so the
-# fall-back repairs with that much more margin.
+# fall-back repairs with that much more margin, and a picosecond more on the scan inputs, whose
+# short local wires move little.
 R12_TREE_LATENCY ?= 390
 R12_CTS_HOLD ?= 17
 R12_CTS_HOLD_SCAN ?= 13
@@ -52,7 +53,7 @@ R12_ECO_SETUP ?= 10
 R12_ECO_HOLD ?= 14
 R12_ECO_HOLD_SCAN ?= 13
 R12_FALLBACK_HOLD ?= 19.5
-R12_FALLBACK_HOLD_SCAN ?= 18.5
+R12_FALLBACK_HOLD_SCAN ?= 14
 
 r12-tree: r12-stitch
 	$(call stage_run,$(R12_PD)/4_1_tree.odb,$(FLOW_SETUP) flow/r12_tree.tcl $(R12_PD)/3_stitch.odb $(FLOW_SDC),\
