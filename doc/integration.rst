@@ -58,6 +58,33 @@ Every signal pin lies on the west, east or south edge. The north edge holds the 
 
 The budgets are the specification's input and output delays, which the logic outside the block must meet. They count from the mean clock arrival at the block's port registers, not from the clock pin. That arrival follows the ``clk`` pin by 348 ps at SS and 207 ps at FF in run 08 (sign-off's clock check, mean of the 683 port registers), and the timing models carry it. ``jtag_tdo`` and ``jtag_tdo_en`` change on the falling edge of ``jtag_tck``. Every port is timed with a ``BUFx4_ASAP7_75t_L`` driver and a load of 5 fF. ``rst_n``, ``apb_presetn`` and ``jtag_trst_n`` are asynchronous and have no input budget.
 
+Clock latency
+-------------
+
+The port budgets count from the mean clock arrival at the port registers, so a chip top that balances its clock to the block's must follow that arrival from release to release. Releases 1.0 and 1.1 share one clock tree. Release 1.2 has a tree of its own, built to keep release 1.1's latency (sign-off's clock check, mean of the 683 port registers, in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - SS
+     - TT
+     - FF
+   * - 1.0 (run 08)
+     - 348.0
+     - 258.2
+     - 206.9
+   * - 1.1 (run 09)
+     - 348.1
+     - 258.3
+     - 207.0
+   * - 1.2 (run 10, not released)
+     - 351.5
+     - 259.9
+     - 207.4
+
+A chip balanced to release 1.1 would see release 1.2's port timing move by the differences, 3.4 ps at SS, 1.6 ps at TT and 0.4 ps at FF, inside the 10 ps that the release allows, so the chip need not re-balance. Release 1.2's hand-off SDC will name other reference registers than 1.1's, and ``make interface-check`` compares it with 1.1's with those pins masked; neither has been built or run for release 1.2.
+
 Keep-out
 --------
 

@@ -4,11 +4,70 @@ Skien-SRR is the snapshot-chain read resolver of a block-storage DPU. It takes 1
 
 ![routed layout](runs/skien_srr_routed.png)
 
-The picture is the routed design of run 08 (241.38 x 160.92 um): the macro row along the north edge, the keep-out at the north-east corner and the context memory below it.
+The picture is the routed design of run 08, release 1.0 (241.38 x 160.92 um): the macro row along the north edge, the keep-out at the north-east corner and the context memory below it. Run 10's routed layout of the same floorplan is `runs/skien_srr_r12_routed.png`.
 
 ## Status
 
-Two releases stand. Release 1.0 is the design of run 08, and release 1.1 is a functional ECO on its routed layout (run 09), which adds `IRQ_STATUS` bit 3 for backend-error completions and changes `ID` and `IDCODE`. On the ECO database of run 09, `signoff run signoff/skien_srr_r11.toml --release` gives SIGNOFF PASS (30 passed), and every own check of 1.1 passes. `make signoff THREADS=8` from a clean checkout of commit b2d51b0, without the shared lock, passed both releases in 4 h 2 min: SIGNOFF PASS for 1.0 (28 passed) and for 1.1 (29 passed), `lock` not applicable there, and the own checks of both passing, with setup +10.2 ps and hold +6.4 ps at FF in each (`runs/r09_functional_eco.rst`, "Clean checkout").
+Three releases stand, and two of them are signed off. Release 1.1 (commit d4a2fc3, run 09) is a functional ECO on the routed layout of release 1.0 (commit 5672b22, run 08), which adds `IRQ_STATUS` bit 3 for backend-error completions and changes `ID` and `IDCODE`. `make signoff` builds and signs off both, as `make signoff-1.1` does.
+
+Release 1.2 is revision 1.1 implemented again from placement on, on release 1.0's floorplan, pins, power grid and bump map, for hold margin at FF (run 10, `runs/r10_hold_respin.rst`). It is not released: run 10 missed five of its targets, which stand in `signoff/pending` with the recording run that a release needs, so `make signoff` stays on releases 1.0 and 1.1. Run 10 is the first attempt at these targets. Its hold at FF is +3.5 ps, at the first flop of chain 11 behind `scan_in[11]`, and its setup at SS +7.3 ps, after the last route had to fall back to the route of every net; one port register lies 74 ps from the mean at SS; its power at the workload is 45.81 mW against 45.58 mW; and its 5,202 hold buffers exceed release 1.1's 4,757, 1,274 of them from the fall-back's repair. `signoff run signoff/skien_srr_r12.toml --release` gave SIGNOFF FAIL with 26 passed and `clocks`, `goals` and `record` failed (`build/signoff/r12`). Every other check of sign-off and every other own check of release 1.1 passed on run 10's database, the mean `clk` insertion delay moved by +3.4, +1.6 and +0.4 ps at SS, TT and FF against release 1.1's, and `make signoff-1.2` from a clean checkout has not been run.
+
+| Target of release 1.2 | Goal | Run 10 | Run |
+|---|---|---|---|
+| hold at FF, every mode, extracted | at least +12 ps (release 1.1: +6.4 ps) | +3.5 ps at `u_splitter.buffer_entry[1198]/SI` (scan input port path); not met | run 10, `signoff` slack |
+| setup at SS, every mode | at least +10 ps | +7.3 ps at `u_splitter.g_adder[5].entry[75]`; not met | run 10, `signoff` slack |
+| power at the workload | at most 45.58 mW (release 1.1) | 45.81 mW; not met | run 10, `signoff` power |
+| hold buffers | at most 4,757 (release 1.1), estimate 3,500 | 5,202: 3,645 at the tree, 283 at global routing, 1,274 in the fall-back's repair; not met | run 10, `make check-hold-buffers` |
+| port registers' clock against the mean | within 58.8 ps | 74.0 ps at SS (`u_scoreboard.count[445]`), 1 of 683 over; not met | run 10, `signoff` clocks |
+| mean `clk` insertion delay against release 1.1's | within 10 ps | 351.5, 259.9 and 207.4 ps at SS, TT and FF (+3.4, +1.6, +0.4 ps) | run 10, `signoff` clocks |
+| macro clock pins against the port registers' mean | within 50 ps | pass at SS and FF | run 10, `make check-clocks` |
+| scan chains | 16, within 2%, lockups at every crossing | 513 to 514 flops (0.19%), 117 crossings with 117 lockups; shift simulation passes from the 1.2 chain file | run 10, own checks |
+| utilization, SLVT share | 54%, at most 28% | 53.83%, 3.60% | run 10, own checks |
+| static IR drop, BIST on all macros | 2.4% at the load | pass (`make ir-bist`) | run 10 |
+| four-state check after reset | never unknown | pass, netlist and RTL | run 10, `make xcheck` |
+| DRC, LVS, routing | clean | pass, 0 router markers | run 10 |
+
+
+## Known gaps
+
+- Hold at FF has 6.4 ps of margin in releases 1.0 and 1.1 (run 08: 6.42 ps, run 09: 6.39 ps). A block's hold in flat chip timing has read 4 to 6 ps worse than alone on this kit ('signoff help closing'), so the chip top must time the block flat and keep this margin in view (integration notes). Release 1.2, which is to raise it to 12 ps, is not released (see above).
+- Release 1.1's held-net route needed three attempts in run 09 and in the clean-checkout run. Release 1.2's held-net route lists every held net with an M1 to M3 shape over a new cell padded by a site, goes on while attempts name new held nets and their markers fall, and falls back to a repair with 5.5 ps more margin and the route of every net. In run 10, after a repair that added 371 cells, its first attempt (2,573 nets, 36 minutes) left 8 markers and its second stalled at 70, so a clean build spends about 70 minutes on attempts before the fall-back's hour. Run 10's last route is the fall-back, forced.
+- The flow's `6_final.gds` and `7_final.gds` carry KLayout's time of streaming in the library and cell records and so differ between builds in those dates alone (1,206 bytes between two clean builds of 1.0; a KLayout XOR of the two layouts finds 0 shapes on all 43 layers). The hand-off `skien_srr.gds` has them set to zero by `scripts/gds_timestamps.py` and is the same bytes on every build. `write_spef` stamps its `*DATE` line likewise; two extractions of run 08's database differed in that line alone, and the SPEF view is written with a fixed date.
+- The ECO stage of release 1.0 routes the whole block again from its guides, about 58 minutes at 8 threads however few nets change (run 08: 130 new cells, 254 changed nets). Routing only the changed nets stopped twice on pins of untouched nets (DRT-1231, runs 06b and 07), and an in-session retry left 618 markers (run 07c).
+- Sign-off times the slow and the fast corner on one set of extraction rules, so wire capacitance is the same at both (87.79 pF, run 08), which its report notes.
+- The timing models leave the 5% derates out of their arcs, so the chip top should time the block's port paths flat (integration notes).
+- Four drawn mutants survive, and none of them shows at the ports as the interface specifies them. A port trace of all 11 bench runs with each survivor was compared cycle by cycle with the trace without it (release 1.0's bench). The same four survive on the 1.1 sources, where the clock-gate mutant is drawn as number 11 (clean-checkout run of b2d51b0); the port-trace comparison was not repeated on the 1.1 bench.
+  - 10, clock inverted at `u_regfile.g_counter[1].u_gate`: SUBREAD_COUNT counts each sub-read half a cycle early, so a read can return the next `clk` cycle's count, which the interface's rule for counter reads (a value from any `clk` cycle within the access) allows.
+  - 15, `u_scoreboard.retire_select[41]` stuck at 0 for `allocated`: context 41's allocation bit is read only together with its outstanding count, which is zero from its retire until its next record, so the bit left set changes no output.
+  - 24, `u_context.applied_checkerboard` stuck at 1: a fault-free context memory also passes March C- with two checkerboard backgrounds, and the other read data reaches only `cpl_data` while `cpl_valid` is low, which the interface leaves free.
+  - 96, `u_bitmap_3.applied_enable` stuck at 1: bitmap 3 runs March C- while the mask leaves it out and its pass bit is masked, and BIST leaves every tag word invalid, so no command reads the overwritten words before a fill rewrites them.
+- The macro Liberty views are typical-only and are read for both corners, so every figure at the macro pins, and the macro power (2.5 mW each by the requirements), are estimates.
+
+## Release 1.1
+
+Release 1.1 is commit d4a2fc3, revision 1.1 of the design: `IRQ_STATUS` and `IRQ_ENABLE` bit 3 for read completions with status backend error, `ID` 0x5352_0101 and `IDCODE` 0x2535_2001 (version 2). It is a functional ECO on the routed layout of release 1.0, made by run 09 (`runs/r09_functional_eco.rst`). `rtl/`, `tb/` and `tests/unit/` stay at 1.0, and the patches in `eco/` give the 1.1 sources under `build/eco11/src`. `make signoff-1.1` builds and signs off release 1.0 and then release 1.1 on its database, each with its own checks. On run 09, `signoff run signoff/skien_srr_r11.toml --release` gave SIGNOFF PASS (30 passed, `build/signoff/r11`) after a recording run (`--record`, 29 passed). The 1.1 views were built from run 09's database into `build/views11/` by `make views11`, and `make views11-check` passed all four of its parts on them: the 12 timing sessions within 2 ps of sign-off, the models' port slacks within 3 ps, the shift of all 16 chains from the 1.1 chain file, and BIST through APB and the TAP.
+
+| Target | Specification or goal | Measured | Run |
+|---|---|---|---|
+| setup at SS, every mode | at least +10 ps (release 1.0: +10.2 ps) | +10.2 ps | run 09, `signoff` slack |
+| hold at FF, every mode | at least +6 ps (release 1.0: +6.4 ps) | +6.4 ps (FF), +17.7 ps (TT), +21.8 ps (SS) | run 09, `signoff` slack |
+| cells added | at most 260 (twice the estimate of 130) | 90: 47 copied gates, 9 registers, 9 tap buffers, 20 long-wire buffers, 5 hold buffers | run 09, `signoff` frozen |
+| nets rerouted | at most 224 (twice the estimate of 112) | 195 by sign-off; 198 routed with 56,764 nets held, 0 of them changed | run 09, `signoff` frozen, `reports/7_2_route.txt` |
+| frozen ports, pins, pin order, outline, placement | no change | 0 changes each; 0 cells removed, moved or resized | run 09, `signoff` frozen |
+| release 1.0's worst endpoints | keep their slack | setup: the worst 20 within 0.4 ps, 3 of 366 under 100 ps worse by more than 1 ps (3.7 ps at most); hold: the worst 20 within 0.1 ps | run 09, `make eco11-slack`, `runs/r09_slack_compare.txt` |
+| equivalence with the 1.1 synthesis and RTL | pass | pass | run 09, `signoff` equiv, rtl |
+| port registers' clock against the mean | within 58.8 ps | 37.6 ps at SS, 30.0 at TT, 25.3 at FF, 0 of 685 over | run 09, `signoff` clocks |
+| clock slew at registers, TT | 60 ps | 42.4 ps, 0 of 8,474 pins over | run 09, `signoff` clocks |
+| DRC, LVS, routing | clean | pass, 0 router markers | run 09 |
+| static IR drop, workload | 2.4% at the load | 1.27% VDD, 0.96% VSS | run 09, `signoff` ir |
+| power at the workload | | 45.6 mW | run 09, `signoff` power |
+| scan chains | lengths within 2%, lockups at every crossing | 16 of 512 to 518 flops (1.16%), 109 lockups; shift simulation passes on all 16 | run 09, `make scan-sim` |
+| own checks on the 1.1 database | all pass | utilization 53.8%, SLVT 3.77%, chains equal to the 1.1 chain file, macro clock pins within 50 ps, IR at 1.25 times 10.03 mV (workload), 13.45 mV (BIST), 1.52 mV (shift); four-state reset check passes | run 09, `make signoff-1.1` |
+| bench, coverage, mutants on the 1.1 sources | pass, 90%, 26 of 30 and 14 of 20 | 12 of 12 runs; 98.3% of lines, 97.3% of branches; 27 of 30, 19 of 20 control | run 09, `signoff` |
+
+## Release 1.0
+
+Release 1.0 is commit 5672b22, the design of run 08 (a local tag `v1.0` marks it where one was made; a fresh clone has none), on which `signoff run signoff/skien_srr.toml --release` gives SIGNOFF PASS (29 passed). Its hand-off views were built from run 08's database by `make views` and read back by `make views-check` (now `make views10` and `make views10-check`, into `build/views10/`): the 12 sessions of four modes and three corners within 0.7 ps of sign-off's slacks, the models' port slacks within 2.1 ps of the netlist's, output hold aside, the shift of all 16 chains from the delivered chain file, and BIST through APB and the TAP with all ten macros passing.
 
 For release 1.0, the RTL is frozen (see below), and `signoff run signoff/skien_srr.toml --release` gives SIGNOFF PASS on the database of run 08, with every own check passing on it (`runs/r08_eco_reroute.rst`). Run 08 is the flow of commit bb14c91. Its stages through detailed routing are those of run 07, whose input digests equal that commit's, and its ECO stage repaired the routed database and routed it again from its guides. `make signoff` from a clean checkout of bb14c91 gave the same databases byte for byte from global routing to the final stage, SIGNOFF PASS and all five own checks passing, in about three hours at 8 threads. The design is flat, so the requirements' rules for a hierarchy (flat timing across levels, an IR budget shared between levels) apply with one level. Figures at the macro pins, macro power and IR drop rest on the typical-only SRAM views and are estimates.
 
@@ -62,47 +121,6 @@ The cells of run 08's final database, counted by `scripts/cell_counts.tcl`, add 
 | decaps | 60,116 | 12,940 |
 | macros | 10 | 11,821 |
 
-## Known gaps
-
-- Hold at FF has 6.4 ps of margin in both releases (run 08: 6.42 ps, run 09: 6.39 ps). A block's hold in flat chip timing has read 4 to 6 ps worse than alone on this kit ('signoff help closing'), and the ECO took none of that margin, so the chip top must time the block flat and keep this margin in view (integration notes).
-- Release 1.1's route holds every untouched net, but held wires that cross a new cell are only found by the router's markers or by the cone stage's geometric check, and each attempt that ends with a marker costs 7 to 14 minutes (run 09: three attempts, 22 minutes, 198 nets; the clean-checkout run of b2d51b0 took the same three attempts in 27 minutes). A fourth attempt is not made: the stage fails, and the fall-back to release 1.0's route of every net is not scripted.
-- The flow's `6_final.gds` and `7_final.gds` carry KLayout's time of streaming in the library and cell records and so differ between builds in those dates alone (1,206 bytes between two clean builds of 1.0; a KLayout XOR of the two layouts finds 0 shapes on all 43 layers). The hand-off `skien_srr.gds` has them set to zero by `scripts/gds_timestamps.py` and is the same bytes on every build. `write_spef` stamps its `*DATE` line likewise; two extractions of run 08's database differed in that line alone, and the SPEF view is written with a fixed date.
-- The ECO stage of release 1.0 routes the whole block again from its guides, about 58 minutes at 8 threads however few nets change (run 08: 130 new cells, 254 changed nets). Routing only the changed nets stopped twice on pins of untouched nets (DRT-1231, runs 06b and 07), and an in-session retry left 618 markers (run 07c).
-- Sign-off times the slow and the fast corner on one set of extraction rules, so wire capacitance is the same at both (87.79 pF, run 08), which its report notes.
-- The timing models leave the 5% derates out of their arcs, so the chip top should time the block's port paths flat (integration notes).
-- Four drawn mutants survive, and none of them shows at the ports as the interface specifies them. A port trace of all 11 bench runs with each survivor was compared cycle by cycle with the trace without it (release 1.0's bench). The same four survive on the 1.1 sources, where the clock-gate mutant is drawn as number 11 (clean-checkout run of b2d51b0); the port-trace comparison was not repeated on the 1.1 bench.
-  - 10, clock inverted at `u_regfile.g_counter[1].u_gate`: SUBREAD_COUNT counts each sub-read half a cycle early, so a read can return the next `clk` cycle's count, which the interface's rule for counter reads (a value from any `clk` cycle within the access) allows.
-  - 15, `u_scoreboard.retire_select[41]` stuck at 0 for `allocated`: context 41's allocation bit is read only together with its outstanding count, which is zero from its retire until its next record, so the bit left set changes no output.
-  - 24, `u_context.applied_checkerboard` stuck at 1: a fault-free context memory also passes March C- with two checkerboard backgrounds, and the other read data reaches only `cpl_data` while `cpl_valid` is low, which the interface leaves free.
-  - 96, `u_bitmap_3.applied_enable` stuck at 1: bitmap 3 runs March C- while the mask leaves it out and its pass bit is masked, and BIST leaves every tag word invalid, so no command reads the overwritten words before a fill rewrites them.
-- The macro Liberty views are typical-only and are read for both corners, so every figure at the macro pins, and the macro power (2.5 mW each by the requirements), are estimates.
-
-## Release 1.1
-
-Release 1.1 is commit d4a2fc3, revision 1.1 of the design: `IRQ_STATUS` and `IRQ_ENABLE` bit 3 for read completions with status backend error, `ID` 0x5352_0101 and `IDCODE` 0x2535_2001 (version 2). It is a functional ECO on the routed layout of release 1.0, made by run 09 (`runs/r09_functional_eco.rst`). `rtl/`, `tb/` and `tests/unit/` stay at 1.0, and the patches in `eco/` give the 1.1 sources under `build/eco11/src`. `make signoff` builds and signs off release 1.0 and then release 1.1 on its database, each with its own checks. On run 09, `signoff run signoff/skien_srr_r11.toml --release` gave SIGNOFF PASS (30 passed, `build/signoff/r11`) after a recording run (`--record`, 29 passed). The 1.1 views were built from run 09's database into `build/views11/` (the targets were then `make views11` and `make views11-check`; `make views` and `make views-check` now build and check them in `build/views/`), and the check passed all four of its parts on them: the 12 timing sessions within 2 ps of sign-off, the models' port slacks within 3 ps, the shift of all 16 chains from the 1.1 chain file, and BIST through APB and the TAP.
-
-| Target | Specification or goal | Measured | Run |
-|---|---|---|---|
-| setup at SS, every mode | at least +10 ps (release 1.0: +10.2 ps) | +10.2 ps | run 09, `signoff` slack |
-| hold at FF, every mode | at least +6 ps (release 1.0: +6.4 ps) | +6.4 ps (FF), +17.7 ps (TT), +21.8 ps (SS) | run 09, `signoff` slack |
-| cells added | at most 260 (twice the estimate of 130) | 90: 47 copied gates, 9 registers, 9 tap buffers, 20 long-wire buffers, 5 hold buffers | run 09, `signoff` frozen |
-| nets rerouted | at most 224 (twice the estimate of 112) | 195 by sign-off; 198 routed with 56,764 nets held, 0 of them changed | run 09, `signoff` frozen, `reports/7_2_route.txt` |
-| frozen ports, pins, pin order, outline, placement | no change | 0 changes each; 0 cells removed, moved or resized | run 09, `signoff` frozen |
-| release 1.0's worst endpoints | keep their slack | setup: the worst 20 within 0.4 ps, 3 of 366 under 100 ps worse by more than 1 ps (3.7 ps at most); hold: the worst 20 within 0.1 ps | run 09, `make eco11-slack`, `runs/r09_slack_compare.txt` |
-| equivalence with the 1.1 synthesis and RTL | pass | pass | run 09, `signoff` equiv, rtl |
-| port registers' clock against the mean | within 58.8 ps | 37.6 ps at SS, 30.0 at TT, 25.3 at FF, 0 of 685 over | run 09, `signoff` clocks |
-| clock slew at registers, TT | 60 ps | 42.4 ps, 0 of 8,474 pins over | run 09, `signoff` clocks |
-| DRC, LVS, routing | clean | pass, 0 router markers | run 09 |
-| static IR drop, workload | 2.4% at the load | 1.27% VDD, 0.96% VSS | run 09, `signoff` ir |
-| power at the workload | | 45.6 mW | run 09, `signoff` power |
-| scan chains | lengths within 2%, lockups at every crossing | 16 of 512 to 518 flops (1.16%), 109 lockups; shift simulation passes on all 16 | run 09, `make scan-sim` |
-| own checks on the 1.1 database | all pass | utilization 53.8%, SLVT 3.77%, chains equal to the 1.1 chain file, macro clock pins within 50 ps, IR at 1.25 times 10.03 mV (workload), 13.45 mV (BIST), 1.52 mV (shift); four-state reset check passes | run 09, `make signoff-1.1` |
-| bench, coverage, mutants on the 1.1 sources | pass, 90%, 26 of 30 and 14 of 20 | 12 of 12 runs; 98.3% of lines, 97.3% of branches; 27 of 30, 19 of 20 control | run 09, `signoff` |
-
-## Release 1.0
-
-Release 1.0 is commit 5672b22, the design of run 08 (a local tag `v1.0` marks it where one was made; a fresh clone has none), on which `signoff run signoff/skien_srr.toml --release` gives SIGNOFF PASS (29 passed). Its hand-off views were built from run 08's database by `make views` and read back by `make views-check` (now `make views10` and `make views10-check`, into `build/views10/`): the 12 sessions of four modes and three corners within 0.7 ps of sign-off's slacks, the models' port slacks within 2.1 ps of the netlist's, output hold aside, the shift of all 16 chains from the delivered chain file, and BIST through APB and the TAP with all ten macros passing.
-
 ## RTL freeze
 
 The RTL is frozen from commit 4c03b01, whose RTL ran through run 05. The last changes before the freeze were the read steering of the intake, the registered fill write and the BIST broadcast registered in each wrapper (runs 02 and 03), and the power-up order of the resets, which changed the interface and not the RTL. A later RTL change needs a reason from a report, a review or a failing test, and is recorded in `runs/`.
@@ -130,12 +148,19 @@ The tools needed are the `signoff` command (the project's sign-off), OpenROAD-fl
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` on the 1.1 configuration and sources (6 threads) beside the flow through placement and stitching (8 threads), then `signoff run --early` on the stitched database and the floorplan and scan checker; about 13 minutes from a fresh clone of commit 450160f with an empty build folder and an empty HOME (`bash .ci/run`, apt installs included), 4 passed; 990 s and 4 passed from a fresh clone of a5ada2e |
-| `make signoff` | release 1.0 from a clean checkout to GDS, `signoff run signoff/skien_srr.toml --release` and its own checks (`scan-sim`, `xcheck`, `ir-bist-window`, `ir-bist`, `checks`), then release 1.1's ECO on 1.0's database, `signoff run signoff/skien_srr_r11.toml --release` and the same own checks on it; it fails if any of them fails. About 4 hours at 8 threads from a clean checkout of b2d51b0, both releases passing |
+| `make ci` | the test command: `make digests-check`, then `signoff run --only lock,design,bench,coverage,mutants` on the 1.1 configuration and sources (6 threads) beside release 1.2's flow through placement and stitching (8 threads), then `signoff run --early` on the stitched database of 1.2 and the floorplan and scan checker; 5 passed in about 16 minutes from a fresh clone of f0a727c with an empty build folder and an empty HOME (`bash .ci/run`, apt installs included, run at low priority beside a routing run) |
+| `make signoff` | `make signoff-1.1` until release 1.2 has given SIGNOFF PASS from a clean checkout, then `make signoff-1.2` |
+| `make signoff-1.1` | release 1.0 from a clean checkout to GDS, `signoff run signoff/skien_srr.toml --release` and its own checks (`scan-sim`, `xcheck`, `ir-bist-window`, `ir-bist`, `checks`), then release 1.1's ECO on 1.0's database, `signoff run signoff/skien_srr_r11.toml --release` and the same own checks on it; it fails if any of them fails. About 4 hours at 8 threads from a clean checkout of b2d51b0, both releases passing |
+| `make signoff-1.2` | release 1.2 from a clean checkout to GDS (the 1.1 synthesis, 1.0's scripts to the first stitch, then the stages of `mk/r12.mk`), `signoff run signoff/skien_srr_r12.toml --release`, and the own checks of 1.1 with `check-hold-buffers` on it |
+| `make r12-gds` | the 1.2 stages up to `build/r12/pd/6_final.gds`; `R12_ECO_FALLBACK=1` forces the fall-back of the last route |
+| `make digests-check`, `make digests` | the input digests of every 1.0 and 1.1 stage against `flow/stage_digests.txt`, and the file written anew |
+| `make hold-classes`, `make macro-inputs` | hold buffers by the endpoints they serve, and setup and hold of every macro input, on a final database (`HOLD_STUDY_DB=`, default 1.1's) |
+| `make interface-check` | the LEF and each mode's SDC of a views folder (default `build/views/`) against release 1.1's, with the reference pins masked |
 | `make eco11-gds` | the 1.1 stages: patched sources, synthesis, cone stage, held-net route, fill and GDS in `build/eco11/pd/` |
 | `make eco11-slack`, `make eco11-picture` | release 1.0's worst endpoints timed on both databases, and the picture of the new cells |
 | `make gds` | the flow stages up to `build/pd/6_final.gds`, each redone only when its inputs' content changes |
-| `make views`, `make views-check` | release 1.1's hand-off views from the ECO database in `build/views/` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, one SDC per mode, chain order, test program description), and their four checks |
+| `make views`, `make views-check` | release 1.2's hand-off views from its final database in `build/views/` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, one SDC per mode, chain order, test program description), and their four checks |
+| `make views11`, `make views11-check` | the same for release 1.1, from its ECO database, in `build/views11/` |
 | `make views10`, `make views10-check` | the same for release 1.0, from run 08's database, in `build/views10/` |
 | `make scan-sim`, `make xcheck`, `make checks` | the project's own checks on the final netlist and database |
 | `make check-floorplan` | the floorplan and scan checker of CI on a final database (`ODB=`, default 1.0's; for 1.1 `ODB=build/eco11/pd/7_final.odb CHECKS_DIR=build/checks11`) |
