@@ -229,7 +229,7 @@ The plan of release 1.2, revision 1.1 implemented again on the same floorplan fo
      - high
      - The same modes and budgets are promised, not the same file. The SDCs and the LEF are compared with release 1.1's with the reference pins masked, and the tree centres its branches on release 1.0's latency at the tree stage. The integration notes give the mean insertion delay of both releases at each corner.
      - the interface comparison against release 1.1, ``make views-check`` on the 1.2 views, the latency table of the integration notes
-     - open: the mean insertion delay of run 10 is within 3.4 ps of 1.1's at every corner (integration notes); ``make interface-check`` passes on 1.1's views and fails on a changed budget or a moved pin, and was not run on 1.2's views, which were not built
+     - open: the mean insertion delay of run 10 is within 3.4 ps of 1.1's at every corner (integration notes); ``make views-check`` passed all four parts on the 1.2 views; ``make interface-check`` finds the LEF and three modes' SDCs equal to 1.1's and fails on 4 lines of ``shift``'s false-path list, which name two merged BIST pattern registers by other instance names
    * - H3
      - A clean build of unchanged commits already differs in 1.1's routed database files, the GDS dates and the ``src`` paths of the synthesized netlist, and showing that 1.0 and 1.1 still rebuild the same takes their whole four-hour build beside 1.2's.
      - medium

@@ -83,7 +83,7 @@ The port budgets count from the mean clock arrival at the port registers, so a c
      - 259.9
      - 207.4
 
-A chip balanced to release 1.1 would see release 1.2's port timing move by the differences, 3.4 ps at SS, 1.6 ps at TT and 0.4 ps at FF, inside the 10 ps that the release allows, so the chip need not re-balance. Release 1.2's hand-off SDC will name other reference registers than 1.1's, and ``make interface-check`` compares it with 1.1's with those pins masked; neither has been built or run for release 1.2.
+A chip balanced to release 1.1 would see release 1.2's port timing move by the differences, 3.4 ps at SS, 1.6 ps at TT and 0.4 ps at FF, inside the 10 ps that the release allows, so the chip need not re-balance. Release 1.2's hand-off SDC names other reference registers than 1.1's (``u_intake.capture_bitmap[478]`` for ``clk``). With those pins masked, ``make interface-check`` finds its LEF and its ``func``, ``capture`` and ``bist`` SDCs equal to 1.1's, and its ``shift`` SDC names two merged BIST pattern registers by other instances in one hold false path.
 
 Keep-out
 --------

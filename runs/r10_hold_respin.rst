@@ -286,7 +286,9 @@ Causes of the misses:
 
 ``make hold-classes`` on run 10's final database (``build/hold_study12``) classes its 5,202 hold buffers as 1,439 scan input, 3,284 D pin, 62 macro pin, 11 output port and 406 mixed, against release 1.1's 1,533, 2,702, 23, 0 and 497. The restitch and the scan inputs' own margin kept their count below release 1.1's, and the D pins took the higher margins. The worst setup and hold path of every mode and corner are in ``r10_worst_paths.txt``; the worst hold at SS, like that at FF, runs from a scan input port (``scan_in[8]`` to ``u_splitter.r6_count[1]``). The routed layout is ``skien_srr_r12_routed.png``.
 
-Not run: ``make signoff-1.2`` from a clean checkout, a recording run, the 1.2 hand-off views and ``make views-check`` on them, and ``make interface-check`` on 1.2's views.
+The hand-off views of run 10's database (``make views-only``, ``build/views``, about 9 minutes) passed ``make views-check`` in all four parts: the 12 timing sessions within 2 ps of sign-off, the models' port slacks within 3 ps, the shift of all 16 chains from the 1.2 chain file, and BIST through APB and the TAP. ``make interface-check`` found the LEF (outline, pins, keep-out) and the ``func``, ``capture`` and ``bist`` SDCs equal to release 1.1's with the reference pins masked, and failed on 4 lines of the ``shift`` SDC: its hold false path from ``apb_pclk`` names the two merged BIST pattern registers ``u_bitmap_0.expect_even`` and ``u_bitmap_1.expect_odd``, where release 1.1's netlist kept the names ``u_context.expect_even`` and ``expect_odd``. Both releases start from the same synthesized netlist; why the names differ was not examined. The check stays as it is, and the difference is listed.
+
+Not run: ``make signoff-1.2`` from a clean checkout, and a recording run.
 
 Next attempts
 -------------

@@ -26,6 +26,7 @@ Release 1.2 is revision 1.1 implemented again from placement on, on release 1.0'
 | static IR drop, BIST on all macros | 2.4% at the load | pass (`make ir-bist`) | run 10 |
 | four-state check after reset | never unknown | pass, netlist and RTL | run 10, `make xcheck` |
 | DRC, LVS, routing | clean | pass, 0 router markers | run 10 |
+| hand-off views | `make views-check` passes; LEF and SDCs as release 1.1's with the reference pins masked | views-check 4 of 4; interface-check equal in LEF, `func`, `capture`, `bist`, 4 lines of `shift`'s false-path list differ in two register names | run 10, `make views-check`, `make interface-check` |
 
 
 ## Known gaps
