@@ -10,7 +10,7 @@ The picture is the routed design of run 08, release 1.0 (241.38 x 160.92 um): th
 
 Three releases stand, and two of them are signed off. Release 1.1 (commit d4a2fc3, run 09) is a functional ECO on the routed layout of release 1.0 (commit 5672b22, run 08), which adds `IRQ_STATUS` bit 3 for backend-error completions and changes `ID` and `IDCODE`. `make signoff` builds and signs off both, as `make signoff-1.1` does.
 
-Release 1.2 is revision 1.1 implemented again from placement on, on release 1.0's floorplan, pins, power grid and bump map, for hold margin at FF (run 10, `runs/r10_hold_respin.rst`). It is not released: run 10 missed five of its targets, which stand in `signoff/pending` with the recording run that a release needs, so `make signoff` stays on releases 1.0 and 1.1. Run 10 is the first attempt at these targets. Its hold at FF is +3.5 ps, at the first flop of chain 11 behind `scan_in[11]`, and its setup at SS +7.3 ps, after the last route had to fall back to the route of every net; one port register lies 74 ps from the mean at SS; its power at the workload is 45.81 mW against 45.58 mW; and its 5,202 hold buffers exceed release 1.1's 4,757, 1,274 of them from the fall-back's repair. `signoff run signoff/skien_srr_r12.toml --release` gave SIGNOFF FAIL with 26 passed and `clocks`, `goals` and `record` failed (`build/signoff/r12`). Every other check of sign-off and every other own check of release 1.1 passed on run 10's database, the mean `clk` insertion delay moved by +3.4, +1.6 and +0.4 ps at SS, TT and FF against release 1.1's, and `make signoff-1.2` from a clean checkout has not been run.
+Release 1.2 is revision 1.1 implemented again from placement on, on release 1.0's floorplan, pins, power grid and bump map, for hold margin at FF (run 10, `runs/r10_hold_respin.rst`). It is not released: run 10 missed five of its targets and the interface comparison with release 1.1, which stand in `signoff/pending` with the recording run that a release needs, so `make signoff` stays on releases 1.0 and 1.1. Run 10 is the first attempt at these targets. Its hold at FF is +3.5 ps, at the first flop of chain 11 behind `scan_in[11]`, and its setup at SS +7.3 ps, after the last route had to fall back to the route of every net; one port register lies 74 ps from the mean at SS; its power at the workload is 45.81 mW against 45.58 mW; and its 5,202 hold buffers exceed release 1.1's 4,757, 1,274 of them from the fall-back's repair. `signoff run signoff/skien_srr_r12.toml --release` gave SIGNOFF FAIL with 26 passed and `clocks`, `goals` and `record` failed (`build/signoff/r12`). Every other check of sign-off and every other own check of release 1.1 passed on run 10's database, the mean `clk` insertion delay moved by +3.4, +1.6 and +0.4 ps at SS, TT and FF against release 1.1's, and `make signoff-1.2` from a clean checkout has not been run.
 
 | Target of release 1.2 | Goal | Run 10 | Run |
 |---|---|---|---|
