@@ -9,7 +9,7 @@
 G950_LEAKAGE_THRESHOLDS ?= 150 100 70
 G950_LEAKAGE_SETUP_FLOOR ?= 12
 G950_LEAKAGE_HOLD_FLOOR ?= 13
-G950_LEAKAGE_INPUTS := $(FLOW_SETUP) flow/r12_hold.tcl flow/r12_power.tcl flow/eco_slack.tcl flow/g950_leakage.tcl \
+G950_LEAKAGE_INPUTS := $(FLOW_SETUP) flow/r12_hold.tcl flow/r12_power.tcl flow/eco_slack.tcl flow/g950_limits.tcl flow/g950_leakage.tcl \
   flow/r12_extract.tcl
 
 g950_leakage = PD=$(1) FLOW_SDC=$(2) LEAKAGE_IN=$(1)/6_final.odb LEAKAGE_SPEF=$(1)/6_final.spef LEAKAGE_OUT=$(1)/7_final.odb \

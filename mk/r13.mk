@@ -123,7 +123,7 @@ R13_SKEW_LAUNCH ?= 100
 R13_SKEW_HOLD ?= 12
 R13_SKEW_CELL ?= BUFx4_ASAP7_75t_L
 
-.PHONY: r13-eco-swap r13-eco-skew r13-eco-repair r13-eco r13-hold-eco r13-final r13-leakage r13-gds
+.PHONY: r13-eco-swap r13-eco-skew r13-eco-repair r13-eco-route r13-eco r13-hold-eco r13-final r13-leakage r13-gds
 
 r13-eco-swap: r13-route
 	$(call stage_run,$(R13_PD)/5_2_swapped.odb,$(FLOW_SETUP) flow/r12_extract.tcl flow/r12_hold.tcl flow/eco_slack.tcl scripts/swap_first.tcl \
@@ -156,13 +156,45 @@ r13-eco-repair: r13-eco-skew
 	  test -n "$$overflow" && test "$$overflow" -le $(R13_ECO_OVERFLOW),\
 	  $(R13_ECO_SETUP) $(R13_ECO_HOLD) $(R13_ECO_HOLD_SCAN) $(R13_ECO_OVERFLOW))
 
-# release 1.2's held-net route with its fall-back, last hold repair and final stage (setup swaps on,
-# leakage recovery off)
-r13-eco: r13-eco-repair
-	@$(MAKE) $(R13_AS_R12) -o r12-eco-repair r12-eco
+# The route after the repair: every wire dropped and every net routed from its guides, by release
+# 1.2's fall-back script (flow/r12_eco_fallback.tcl) on the grade's own repaired database. Release
+# 1.2's held-net route met the multiplexer block of u_splitter on the grade as it did in release 1.2
+# (run 13: attempt 1 left 6 markers there, attempt 2 was stopped at 947 violations), and its
+# fall-back repairs again from before the threshold swaps and the capture-clock buffers, so the grade
+# routes every net at once. On run 13's repaired database: 58,810 nets, 0 markers, 3,809 s at 8
+# threads, 27.2 GB.
+r13-eco-route: r13-eco-repair
+	$(call stage_run,$(R13_PD)/5_3_eco_routed.odb,$(FLOW_SETUP) flow/r12_eco_fallback.tcl $(R13_PD)/5_3_eco_repair.odb \
+	  $(R13_PD)/5_3_eco_nets.txt $(R13_SDC),\
+	  ECO_ROUTE_IN=$(R13_PD)/5_3_eco_repair.odb ECO_ROUTE_NETS=$(R13_PD)/5_3_eco_nets.txt ECO_ROUTE_OUT=$(R13_PD)/5_3_eco_routed.odb \
+	    ECO_ROUTE_REPORT=$(R13_PD)/reports/5_3_eco_route_all.txt \
+	    $(R13_OPENROAD) -log $(R13_PD)/logs/5_3_eco_route_all.log flow/r12_eco_fallback.tcl)
+
+# Hold and slew on the route of every net, by threshold swaps that change no wire
+# (flow/g950_hold_swap.tcl): each endpoint under R13_HOLD_SWAP ps at FF or SS gets slower cells on its
+# path where the setup through them keeps R13_HOLD_SWAP_SETUP ps, and each pin over a slew or
+# capacitance limit a faster driver. The margin is release 1.2's last hold repair's; the setup floor
+# keeps the swaps clear of the final stage's setup swaps (12 ps) with room for the leakage stage.
+R13_HOLD_SWAP ?= 13.5
+R13_HOLD_SWAP_SETUP ?= 20
+
+r13-eco: r13-eco-route
+	$(call stage_run,$(R13_PD)/5_3_eco.odb,$(FLOW_SETUP) flow/r12_extract.tcl flow/r12_hold.tcl flow/r12_power.tcl flow/eco_slack.tcl \
+	  flow/g950_limits.tcl flow/g950_hold_swap.tcl $(R13_PD)/5_3_eco_routed.odb $(R13_SDC),\
+	  EXTRACT_IN=$(R13_PD)/5_3_eco_routed.odb EXTRACT_OUT=$(R13_PD)/5_3_eco_routed.spef \
+	    $(R13_OPENROAD) -log $(R13_PD)/logs/5_3_routed_extract.log flow/r12_extract.tcl && \
+	  HOLD_SWAP_IN=$(R13_PD)/5_3_eco_routed.odb HOLD_SWAP_SPEF=$(R13_PD)/5_3_eco_routed.spef HOLD_SWAP_OUT=$(R13_PD)/5_3_eco.odb \
+	    HOLD_SWAP_MARGIN=$(R13_HOLD_SWAP) HOLD_SWAP_SETUP=$(R13_HOLD_SWAP_SETUP) \
+	    $(R13_OPENROAD) -log $(R13_PD)/logs/5_3_hold_swap.log flow/g950_hold_swap.tcl,$(R13_HOLD_SWAP) $(R13_HOLD_SWAP_SETUP))
+
+# Release 1.2's last hold repair with its held-net route, for what the swaps leave under
+# R13_HOLD_ECO ps: the goal of 12 ps at FF with the 0.5 ps by which sign-off read the grade's route of
+# every net better than the flow's extraction (study 13f: +4.6 against +4.1 ps). With nothing under
+# it, the database passes unchanged and no route runs.
+R13_HOLD_ECO ?= 12.5
 
 r13-hold-eco: r13-eco
-	@$(MAKE) $(R13_AS_R12) -o r12-eco r12-hold-eco
+	@$(MAKE) $(R13_AS_R12) R12_HOLD_ECO=$(R13_HOLD_ECO) -o r12-eco r12-hold-eco
 
 r13-final: r13-hold-eco
 	@$(MAKE) $(R13_AS_R12) -o r12-hold-eco r12-final
