@@ -19,6 +19,26 @@ skien_srr,setup_slack_ns,0.010229
 skien_srr,synth_cells,50191
 skien_srr,timed_endpoints,73160
 skien_srr,wire_length_um,502348
+skien_srr_950,bench_bist_cycles,5451
+skien_srr_950,bench_command_rate,1
+skien_srr_950,bench_first_subread_cycles,7
+skien_srr_950,bench_split_subread_rate,1
+skien_srr_950,bench_subread_rate,1
+skien_srr_950,bench_workload_from_ns,1408.2
+skien_srr_950,bench_workload_to_ns,4936.2
+skien_srr_950,cell_area_um2,7981.35
+skien_srr_950,core_area_um2,37123.6
+skien_srr_950,die_area_um2,38842.9
+skien_srr_950,excepted_endpoints,6822
+skien_srr_950,exceptions,24
+skien_srr_950,hold_slack_ns,0.012456
+skien_srr_950,max_delays_ns,51.052
+skien_srr_950,period_ns,1.052
+skien_srr_950,power_mw,50.7545
+skien_srr_950,setup_slack_ns,0.012059
+skien_srr_950,synth_cells,51618
+skien_srr_950,timed_endpoints,74344
+skien_srr_950,wire_length_um,578008
 skien_srr_r11,bench_bist_cycles,5451
 skien_srr_r11,bench_command_rate,1
 skien_srr_r11,bench_first_subread_cycles,7
