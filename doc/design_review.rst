@@ -252,7 +252,7 @@ The plan of release 1.2, revision 1.1 implemented again on the same floorplan fo
 Review of release 1.3
 ---------------------
 
-The plan of release 1.3, revision 1.1 implemented again for a core clock of 950 MHz (``clk`` period 1.052 ns) and pin-compatible with release 1.2, was reviewed against the requirements and release 1.2's records, constraints and scripts. Each finding was shown with a failing case, and the plan was corrected. The statuses are those of run 13 (``runs/r13_speed_grade.rst``).
+The plan of release 1.3, revision 1.1 implemented again for a core clock of 950 MHz (``clk`` period 1.052 ns) and pin-compatible with release 1.2, was reviewed against the requirements and release 1.2's records, constraints and scripts. Each finding was shown with a failing case, and the plan was corrected. The statuses are those of run 13's final database (``runs/r13_speed_grade.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -269,28 +269,28 @@ The plan of release 1.3, revision 1.1 implemented again for a core clock of 950 
      - high
      - Every west and east port path is timed at SS on release 1.2's database with the grade's SDC before the trial, and each one under +10 ps gets its means named: the input buffer and enable fan-out sized and placed at the edge, SLVT on the cone, the capture registers' clock later inside the 52.6 ps port-register window.
      - the port-path table before the trial (``make port-paths``, ``runs/r13_port_paths.txt``) and sign-off's port paths on the grade's final database
-     - open: before the trial, four input paths were under +10 ps at 1,052 ps on release 1.2's database (``sub_ready`` -86.0, ``cmd_valid`` -76.2, ``cpl_ready`` -65.1, ``fill_valid`` -15.3 ps) and each has its means in the record; on run 13's first held-net route attempt taken through the final stage (``build/signoff/r13_markers``, not a release), sign-off read +12.0 ps of setup at SS at every endpoint, port paths included
+     - closed, run 13: before the trial, four input paths were under +10 ps at 1,052 ps on release 1.2's database (``sub_ready`` -86.0, ``cmd_valid`` -76.2, ``cpl_ready`` -65.1, ``fill_valid`` -15.3 ps) and each has its means in the record; on the grade's final database sign-off reads +12.1 ps of setup at SS at every endpoint, port paths included, and ``sub_ready`` to ``u_splitter.output_word[89]`` is the worst path at TT and FF (+115.6 and +155.4 ps)
    * - G2
      - In run 11 the fall-back route left -14.0 ps at SS and the final stage's swaps made it +12.1 ps; the study's route left -25.2 ps. With the critical cones in SLVT from placement, the same stages would end near -14 to -25 ps with no faster flavour left, and a gate of 5% of the period accepts -52.6 ps at placement.
      - high
      - The trial is judged at placement at +10 ps or better at SS with SLVT on at most 20% of cells, and the ECO and fall-back setup margins are set from the measured route losses (37 ps and 27 ps, each with the 10 ps goal).
      - the trial record and the table of setup and SLVT share by stage in the run 13 record
-     - open: trial 1 met the gate on the placement estimate (+15.8 ps, SLVT 3.61%) and lost it at the tree and global route (-22.2 ps); trial 2, on global-route parasitics with a swap margin for the tree's skew, reached +6.1 ps with SLVT on 4.46% and -12.7 ps after global routing, its one path short being the 30-cell carry chain behind ``u_resolver.owner_boundary[3]``; the ECO's swaps take the study's 37 ps loss with the goal (47 ps) and the fall-back run 11's 27 ps (37 ps); on the first held-net route attempt taken through the final stage, sign-off read +12.0 ps at SS after 615 ECO swaps (wires kept) and one clock buffer ahead of each of the chain's six capture registers; the held-net route did not converge, so the run is not signed off; release 1.2's route of every net, run by hand on the grade's repaired database, was clean at +25.4 ps on its extraction and +12.1 ps at sign-off after the leakage stage
+     - closed, run 13, with one deviation: trial 1 met the gate on the placement estimate (+15.8 ps, SLVT 3.61%) and lost it at the tree and global route (-22.2 ps); trial 2, on global-route parasitics with a swap margin for the tree's skew, reached +6.1 ps with SLVT on 4.46% and -12.7 ps after global routing, its one path short being the 30-cell carry chain behind ``u_resolver.owner_boundary[3]``, and the run went on from it after two trials, not the three that the plan asks for; the ECO's threshold swaps (615 cells, 47 ps margin) and one clock buffer ahead of each of the chain's six capture registers took the routed database to +19.4 ps, the route of every net from that database kept +25.4 ps, and sign-off reads +12.1 ps at SS after the leakage stage with SLVT on 3.78% of cells
    * - G3
      - The plan budgeted one macro address pin; ``u_extent_2`` ``wd_in[126]`` (+15.2 ps in run 10) becomes -108.8 ps at 1.052 ns, and ``u_bitmap_3`` ``wd_in[88]`` comes from a BIST register of ``u_context`` that synthesis merged across the macro row.
      - medium
      - The macro-input table is read at 1.052 ns on release 1.2's database before the trial, with the means for every pin under +134 ps at 850 MHz, and the grade's synthesis keeps each wrapper's BIST registers apart (``flow/g950_synth_keep.tcl``).
      - the macro-input table before the trial (``runs/r13_macro_inputs.txt``) and sign-off timing on the grade's final database
-     - open: before the trial, 330 macro pins were under +10 ps at 1,052 ps on release 1.2's database, 307 of them fed by the two merged ``u_context`` BIST registers; the grade's synthesis keeps 100 BIST register groups apart (135 flops more); on the first held-net route attempt taken through the final stage, every macro input kept +12.0 ps or more at SS in sign-off's timing
+     - closed, run 13: before the trial, 330 macro pins were under +10 ps at 1,052 ps on release 1.2's database, 307 of them fed by the two merged ``u_context`` BIST registers; the grade's synthesis keeps 100 BIST register groups apart (135 flops more); on the grade's final database no setup path at SS, macro inputs included, is under +12.1 ps in sign-off's timing, and the macro clock pins are within 50 ps of the port register mean at SS and FF (``make checks``)
    * - G4
      - Release 1.2's final stage calls the leakage recovery of ``flow/r12_power.tcl``, which reads no slew limit; in the held-net route study it took ``_55656_`` (OR5x1) from SLVT to RVT and sign-off failed ``electrical`` on 3 pins (357 ps against 320 ps).
      - medium
      - The grade runs release 1.2's tree and final stages with their recovery off (no thresholds), and a recovery that holds slew and capacitance as well as setup and hold is a stage of its own after the final stage (``flow/g950_leakage.tcl``), followed by extraction and the GDS.
      - ``make leakage-slew-test`` on the study's database, and sign-off ``electrical`` on the grade
-     - open: ``make leakage-slew-test`` on the study's database swaps ``_55656_`` at 150 ps and takes it back for slew (``_55657_/B`` 357.2 ps against 320 ps), and fails with the slew take-back off; sign-off ``electrical`` failed on the first held-net route attempt taken through the final stage, on 17 slew pins of placement-buffer nets with no leakage recovery run; the grade's stage on that database stopped on pins further over the limit and now refuses swaps up to four drivers back
+     - closed, run 13: ``make leakage-slew-test`` on the study's database swaps ``_55656_`` at 150 ps and takes it back for slew (``_55657_/B`` 357.2 ps against 320 ps), and fails with the slew take-back off; on the grade's final database the leakage stage kept 13,111 swaps and took 215 back for slew, and sign-off ``electrical`` passes (worst slew 319.9 ps at SS against 320 ps)
    * - G5
      - The scan budget is ceil(0.45 x period), 530 to 474 ps, the four ``clk`` crossings and ``rst_n`` are bounded by the period (1,176 to 1,052 ps), and a new synthesis renames merged registers that the shift SDC names. A check that masks only the reference pins fails, and the integration notes' 530 ps is wrong for the grade.
      - medium
      - Every changed value is stated in the integration notes, and the grade's interface check reads the expected differences from ``tests/cases/g950_interface_expected.txt``, each with its reason, and fails on any other.
      - ``make interface-check`` of the grade's views against release 1.2's, seen to fail on an unlisted difference
-     - open: ``make interface-check`` passed on views of the grade's placed database with the listed differences (period, scan budgets, five bounds, reference pins, 135 renames) and failed on a reference with a period of 1,000 ps and on a list missing the ``rst_n`` entry; the grade's final views are not yet built
+     - closed, run 13: ``make interface-check`` on the grade's final views (``make views-only`` on run 13's final database) finds the LEF equal and each mode's SDC equal to release 1.2's but for the listed differences (period, scan budgets, five bounds, reference pins, 135 renames); it failed on a reference with a period of 1,000 ps and on a list missing the ``rst_n`` entry

@@ -311,6 +311,32 @@ Release 1.3 is revision 1.1 implemented again for a ``clk`` of 950 MHz, sold bes
 
 The scan budget is 0.45 times the ``clk`` period, rounded up to the picosecond. The grade's hand-off SDCs differ from release 1.2's in the values above, in the reference registers from which the port delays count, which the grade's own placement and tree pick, and in register names. The grade's synthesis keeps each memory wrapper's BIST registers apart, where release 1.2's merged the equal ones across the macro row into one copy: the applied address, enables and pattern selects into those of ``u_context``, and the expected-pattern bits into ``u_bitmap_0.expect_even`` and ``u_bitmap_1.expect_odd``. The grade's synthesized netlist holds 135 registers more than release 1.2's and none fewer, and the ``shift`` SDC's hold false path from ``apb_pclk`` names their D pins as well. A chip that names these registers in its own constraints must take the grade's names.
 
+What the chip top sees of each grade's clock, power and supply, by sign-off and the project's IR check on each release's final database (release 1.2: run 11; release 1.3: run 13):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - Release 1.3
+   * - mean ``clk`` insertion delay at SS, TT and FF
+     - 351.9, 260.2 and 207.6 ps
+     - 354.9, 262.0 and 209.2 ps
+   * - port registers' ``clk`` arrival against that mean, at most
+     - 31.6 ps
+     - 27.4 ps
+   * - power at the workload, SS
+     - 44.54 mW at 850 MHz
+     - 50.75 mW at 950.6 MHz (macros 30.66 mW)
+   * - static IR drop at the workload (sign-off)
+     - 1.27%
+     - 1.42% (8.94 mV on VDD at ``u_context``)
+   * - static IR drop at 1.25 times the load (project's check), workload and BIST
+     - 10.01 mV and 14.10 mV
+     - 11.20 mV and 11.30 mV
+
+The chip top's clock tree balances the block with these insertion delays, so a top that takes either grade allows for the 3 ps between them. The power and IR figures rest on the typical-only SRAM views and are estimates. The BIST load of the grade runs the march at 950 MHz.
+
 ``make interface-check`` compares the grade's views with release 1.2's interface, which is release 1.1's recorded interface read through the two renames of release 1.2. It reads the expected differences, each with its reason, from ``tests/cases/g950_interface_expected.txt``, and fails on any other difference, on an entry that the views do not use, and on a line that still holds release 1.2's value where the grade's is expected.
 
 Pins without timing arcs

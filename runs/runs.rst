@@ -221,16 +221,16 @@ Runs
      - not read
      - r12_held_route_study.rst
    * - 13
-     - b614251, 4296ddb
+     - b614251, 4296ddb, 82f997b
      - 11
-     - release 1.3, the 950 MHz grade: own synthesis, SLVT-first repair at placement, release 1.2's tree to route, ECO with threshold swaps and six capture-clock buffers; held-net route 6 markers, second attempt stopped at 947 violations; not signed off
-     - -12.7 (global route), +19.4 (ECO, extraction)
-     - -32.3 (global route)
-     - +13.0 (global route)
+     - release 1.3, the 950 MHz grade: own synthesis, SLVT-first repair at placement, release 1.2's tree to route, ECO with threshold swaps and six capture-clock buffers (held-net route: 6 markers, second attempt stopped), then the route of every net from the repaired database, hold and slew by threshold swaps, final and leakage stages; signed off
+     - +12.1 (-12.7 at global route)
+     - 0 (-32.3 at global route)
+     - +12.5 (+13.0 at global route)
      - 3,392
      - 0
-     - 6 router markers
-     - 19,893
+     - 0 router markers, DRC and LVS pass
+     - 19,917
      - r13_speed_grade.rst
    * - 13s
      - 03343be
