@@ -28,7 +28,7 @@ Release 1.3, the 950 MHz grade of revision 1.1, is the newest signed-off release
 
 | Release | Commit | Database | State |
 |---|---|---|---|
-| 1.3 | @@COMMIT@@ | run 13, flow of commit 82f997b | signed off, built by `make signoff` and `make signoff-1.3` |
+| 1.3 | 851d707 | run 13, flow of commit 82f997b | signed off, built by `make signoff` and `make signoff-1.3` |
 | 1.2 | a149021 | run 11, flow of commit e1f89aa | signed off, built by `make signoff-1.2` |
 | 1.1 | d4a2fc3 | run 09, a functional ECO on run 08's database | signed off, built by `make signoff-1.1` |
 | 1.0 | 5672b22 | run 08 | signed off, built by `make signoff-1.1` |
