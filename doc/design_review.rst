@@ -275,7 +275,7 @@ The plan of release 1.3, revision 1.1 implemented again for a core clock of 950 
      - high
      - The trial is judged at placement at +10 ps or better at SS with SLVT on at most 20% of cells, and the ECO and fall-back setup margins are set from the measured route losses (37 ps and 27 ps, each with the 10 ps goal).
      - the trial record and the table of setup and SLVT share by stage in the run 13 record
-     - closed, run 13, with one deviation: trial 1 met the gate on the placement estimate (+15.8 ps, SLVT 3.61%) and lost it at the tree and global route (-22.2 ps); trial 2, on global-route parasitics with a swap margin for the tree's skew, reached +6.1 ps with SLVT on 4.46% and -12.7 ps after global routing, its one path short being the 30-cell carry chain behind ``u_resolver.owner_boundary[3]``, and the run went on from it after two trials, not the three that the plan asks for; the ECO's threshold swaps (615 cells, 47 ps margin) and one clock buffer ahead of each of the chain's six capture registers took the routed database to +19.4 ps, the route of every net from that database kept +25.4 ps, and sign-off reads +12.1 ps at SS after the leakage stage with SLVT on 3.78% of cells
+     - closed, run 13, with one deviation: trial 1 met the gate on the placement estimate (+15.8 ps, SLVT 3.61%) and lost it at the tree and global route (-22.2 ps); trial 2, on global-route parasitics with a swap margin for the tree's skew, reached +6.1 ps with SLVT on 4.46% and -12.7 ps after global routing, its one path short being the 30-cell carry chain behind ``u_resolver.owner_boundary[3]``, and the run went on from it after two trials, not the three that the plan asks for; trial 3, made afterwards as a study with the six capture registers that the ECO delays clocked 22 ps late at placement, met the gate (+12.0 ps, SLVT 4.42%); the ECO's threshold swaps (615 cells, 47 ps margin) and one clock buffer ahead of each of the chain's six capture registers took the routed database to +19.4 ps, the route of every net from that database kept +25.4 ps, and sign-off reads +12.1 ps at SS after the leakage stage with SLVT on 3.78% of cells
    * - G3
      - The plan budgeted one macro address pin; ``u_extent_2`` ``wd_in[126]`` (+15.2 ps in run 10) becomes -108.8 ps at 1.052 ns, and ``u_bitmap_3`` ``wd_in[88]`` comes from a BIST register of ``u_context`` that synthesis merged across the macro row.
      - medium

@@ -214,3 +214,11 @@ r13-gds: r13-leakage
 	    -rd in_files="$(KLAYOUT_GDS)" -rd seal_file="" -rd out_file=$(R13_PD)/7_final.gds \
 	    -rd tech_file=$(R13_PD)/gds/klayout.lyt -rd layer_map="" \
 	    -r $(FLOW_HOME)/util/def2stream.py >> $(R13_PD)/logs/7_gds.log 2>&1)
+
+# Trial 3 of the placement gate, a study: release 1.3's SLVT-first repair (r13-slvt) run again on the
+# same stitched placement with constraints/g950/trial3.sdc, which clocks the six capture registers
+# that the ECO delays 22 ps late, in build/r13/trial3. Nothing of a release reads its result.
+R13_TRIAL3 := $(R13)/trial3
+.PHONY: r13-trial3
+r13-trial3:
+	@$(MAKE) --no-print-directory -o r13-stitch r13-slvt R13_PD=$(R13_TRIAL3) R13_SDC=constraints/g950/trial3.sdc

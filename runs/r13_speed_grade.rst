@@ -298,6 +298,18 @@ Setup at SS on global-route parasitics ended at +6.1 ps with SLVT on 4.46% of ce
 
 The tree of trial 2 kept release 1.2's target: register mean 389.8 ps at SS on the placement estimate, port registers 378.1 to 411.1 ps, 21.3 ps at most from the mean. Global routing had no overflow at placement or after its repair. The worst path after global routing is again ``owner_boundary[3]`` to ``record_runs[4]``, launched at 407.3 ps and captured at 382.4 ps. Utilization stands at 54.4% after global routing (61,957 cells, 19,893.3 um2), close to the band's top of 55%, and the tree and global-route stages inserted 3,654 hold buffers, above the estimate of 2,800 to 3,300 that the tables gave.
 
+Trial 3 (``make r13-trial3``, a study made after the release database was built) ran the same SLVT-first repair on the same stitched placement with ``constraints/g950/trial3.sdc``, the grade's flow SDC with the six capture registers that the ECO later delays (``record_runs[4:6]``, ``r5_remaining[4:6]``) clocked 22 ps late, the lift that their clock buffers gave the worst of them on the routed database. Clocks are ideal at placement, where a pin's latency holds, so the repair read the carry chain as the routed design has it. In ``build/r13/trial3`` (6 threads, 245 s):
+
+.. code-block:: text
+
+   step       setup_ss    tns_ss <margin  hold_ff      <0   <hold    SLVT  area_um2
+   placed        -71.5   -2763.7     595      1.2       0    1603   3.41%    7424.9
+   vt_swap        -4.5      -4.5      13      1.2       0    1601   4.41%    7424.9
+   repaired       12.6       0.0      10      1.2       0    1601   4.42%    7425.9
+   legal          12.0       0.0      11      1.2       0    1601   4.42%    7425.9
+
+It meets the gate (+12.0 ps at SS on global-route parasitics, SLVT on 4.42% of cells). Its worst endpoint is ``record_runs[3]`` (+12.0 ps), a register of the same chain that the ECO did not delay. Trial 3 shows that trial 2's shortfall is the chain's clock and nothing else, and that the ECO's six clock buffers, planned at placement, give the gate; it was not taken to the tree, and release 1.3 rests on trial 2's database.
+
 Route and ECO
 -------------
 
@@ -559,5 +571,5 @@ Open
 - ``make signoff-1.3`` from a clean checkout: a fresh clone of commit 82f997b with an empty build folder rebuilt run 13's databases byte for byte through the ECO repair (``5_2_route.odb`` to ``5_3_eco_repair.odb`` compared with ``cmp``); its route of every net, last stages and sign-off had not finished when this was written.
 - The held-net route does not converge in the multiplexer block at x 70 to 73 um, y 51 to 57 um, as in release 1.2, so the grade routes every net after its ECO repair (about an hour at 8 threads) and its last hold repair is kept to what threshold swaps cannot mend. A repair that adds cells after that route would meet the block again.
 - Hold at FF stands 0.5 ps over its goal at two endpoints whose paths have no slower flavour left (``u_intake.capture_extent[105]/SI``, ``u_bitmap_0.applied_address[4]/SI``); clock slew at TT stands at 58.3 ps against 60 ps, and the worst slew at SS at 319.9 ps against 320 ps, on long nets of placement buffers (``place5882`` drives 33 fF over 116 um) that no stage after the tree re-buffers.
-- Only two placement trials were made; the plan asks for three well-founded attempts at the gate before going on without meeting it. Trial 2 stood 3.9 ps short of +10 ps on global-route parasitics.
+- Run 13 went on to the tree after two placement trials; the plan asks for three well-founded attempts at the gate before going on without meeting it. Trial 2 stood 3.9 ps short of +10 ps on global-route parasitics. Trial 3, made afterwards as a study with the ECO's capture-clock delays modelled at placement, met the gate (+12.0 ps, SLVT 4.42%); a build from it, with the clock buffers placed before the tree, has not been made.
 - The hold buffers (3,855) exceed the record's estimate of 2,800 to 3,300, within the limit of 4,757.

@@ -44,7 +44,7 @@ Release 1.2 is revision 1.1 implemented again from placement on, for hold margin
 - Hold at FF has 6.4 ps of margin in releases 1.0 and 1.1 (run 08: 6.42 ps, run 09: 6.39 ps), 13.6 ps in release 1.2 and 12.5 ps in release 1.3. A block's hold in flat chip timing has read 4 to 6 ps worse than alone on this kit ('signoff help closing'), so a chip top must time the block flat and keep this margin in view ([integration notes](doc/integration.rst)).
 - Release 1.3 stands close to three limits: hold at FF 0.5 ps over its goal (the two worst endpoints have no slower flavour left), clock slew at TT 58.3 ps against 60 ps, and slew at SS 319.9 ps against 320 ps on a placement buffer's long net.
 - The held-net route does not converge in the multiplexer block of `u_splitter`: release 1.2 falls back to the route of every net (about two hours of each build), and release 1.3 routes every net from its repaired database at once (about an hour) and mends hold after it by threshold swaps ([doc/releases.rst](doc/releases.rst)).
-- Run 13 went on to the tree after two placement trials, not the three that the grade's plan asks for when the trial's gate (+10 ps at placement) is missed; trial 2 stood 3.9 ps short of it.
+- Run 13 went on to the tree after two placement trials, not the three that the grade's plan asks for when the trial's gate (+10 ps at placement) is missed; trial 2 stood 3.9 ps short of it. A third trial, made afterwards with the ECO's capture-clock delays modelled at placement (`make r13-trial3`), met it (+12.0 ps, SLVT 4.42%).
 - Release 1.3's carry chain from `u_resolver.owner_boundary` to `u_splitter.record_runs` and `r5_remaining` (30 SLVT cells) cannot meet 1.052 ns with its cells and wire alone; the ECO delays its six capture registers' clocks by one buffer each.
 - The timing models leave the 5% derates out of their arcs, so the chip top should time the block's port paths flat ([integration notes](doc/integration.rst)).
 - Four drawn mutants survive, and none of them shows at the ports as the interface specifies them ([doc/releases.rst](doc/releases.rst), release 1.0).
@@ -61,7 +61,7 @@ The tools needed are the `signoff` command (the project's sign-off), OpenROAD-fl
 | `make signoff-1.2` | release 1.2 from a clean checkout to GDS, its sign-off with `--release` and its own checks (4 h 14 min at 8 threads) |
 | `make signoff-1.1` | releases 1.0 and 1.1 from a clean checkout, each with its sign-off and own checks (4 h 2 min at 8 threads) |
 | `make signoff-1.3` | release 1.3 from a clean checkout, its sign-off with `--release` and its own checks (a clean checkout of the flow of commit 82f997b is being timed) |
-| `make views`, `make views-check` | release 1.3's hand-off views in `build/views/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, one SDC per mode, chain file, test program description) and their four checks |
+| `make views`, `make views-check` | release 1.3's hand-off views in `build/views/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, one SDC per mode, chain file, test program description) and their four checks (12 and 19 minutes on run 13's database, views at 2 threads) |
 | `make views12`, `make views12-check` | release 1.2's hand-off views in `build/views12/` and their checks |
 | `make views11`, `make views10` | release 1.1's views in `build/views11/` and 1.0's in `build/views10/`, each with a `-check` target (21 minutes for 1.1's checks) |
 | `make digests-check`, `make digests` | the input digests and settings of every 1.0, 1.1 and 1.2 stage against `flow/stage_digests.txt` (38 stages and 3 tools, about 3 s), and the file written anew |
