@@ -256,5 +256,17 @@ Runs
      - 0 router markers, DRC and LVS pass
      - 19,917
      - r13_speed_grade.rst
+   * - 13t
+     - 8ca5363
+     - 11
+     - trial 3 of run 13 (a study): the SLVT-first placement repair with the six capture registers that the ECO delays clocked 22 ps late; meets the trial gate, not taken to the tree
+     - +12.0 (global-route parasitics)
+     - 0
+     - +1.2 (ideal clocks)
+     - no tree
+     - not read
+     - not run
+     - 19,247
+     - r13_speed_grade.rst
 
 Hold buffers are those that repair inserts right after the tree, a measure of the tree's balance. Setup slack is at SS and hold at FF, with ideal clocks up to run 03, the built tree from run 04, and sign-off's extraction over all modes and corners in run 05 (its worst hold is shift at SS), 5% derates, 10% on the macros and the specification's uncertainties. Area is cell and macro area, from the placed cells without taps, fill and decap in run 05. Run 01b was made from the RTL of commit 34d49f4 with ``SLOTS`` set to 11 in a copy of the package.
