@@ -482,6 +482,8 @@ Sign-off
 
 ``signoff run signoff/skien_srr_950.toml --record`` on that database gave SIGNOFF PASS with 28 checks passed (2,138 s at 4 cores, ``build/signoff/r13_record``) and wrote the grade's 20 figures to ``runs/signoff.csv``. ``make signoff-1.3`` then gave SIGNOFF PASS with ``--release`` on the same database, 29 checks passed with ``record`` among them, and every own check passed: scan shift simulation of the 16 chains, the four-state check, gate-level BIST through the TAP and APB on the final netlist, the BIST window, the BIST IR run at 950 MHz, utilization (54.42%), SLVT (3.78%), chains, macro clock pins, IR at 1.25 times (11.20 mV for the workload, 11.30 mV for BIST, 1.48 mV in shift, all on VDD, against 18.90 mV), mean latency against release 1.2's, and hold buffers (3,855 against 4,757). It took 2,466 s with every stage current, sign-off at 6 cores (``build/signoff/r13``). ``make views-only`` built the hand-off views from that database, ``make views-check`` passed its four checks on them, and ``make interface-check`` found them equal to release 1.2's interface but for the listed differences.
 
+Clean checkout: A fresh clone of commit 82f997b with an empty build folder built release 1.3 to its GDS at 8 threads in 10,744 s (``make r13-gds``, beside other runs) with every database byte for byte equal to run 13's, from ``5_2_route.odb`` to ``7_final.odb``, ``7_final.def`` and ``7_final.v`` (the SPEF differs in its date line alone). Brought to commit b3bc98f, which changes no stage input, its ``make signoff`` found every stage current and gave SIGNOFF PASS with ``--release`` (28 passed; ``lock`` not applicable, since the clone has no lock folder beside it to compare) with every own check passing, in 2,678 s, and with every sign-off figure equal to run 13's but the simulator's time. From the empty build folder to the end of the sign-off took 3 h 44 min.
+
 The worst paths, from sign-off's reports (the eight least slacks of each list are in ``runs/r13_worst_paths.txt``):
 
 - setup at SS, every mode: +12.1 ps, ``u_splitter.g_adder[6].entry[7]`` to ``u_splitter.buffer_entry[745]/D``; at TT and FF the worst is ``sub_ready`` to ``u_splitter.output_word[89]`` (+115.6 and +155.4 ps), the G1 path;
@@ -568,7 +570,6 @@ The power, the IR drop and every figure at the macro pins rest on the typical-on
 Open
 ----
 
-- ``make signoff-1.3`` from a clean checkout: a fresh clone of commit 82f997b with an empty build folder rebuilt run 13's databases byte for byte through the ECO repair (``5_2_route.odb`` to ``5_3_eco_repair.odb`` compared with ``cmp``); its route of every net, last stages and sign-off had not finished when this was written.
 - The held-net route does not converge in the multiplexer block at x 70 to 73 um, y 51 to 57 um, as in release 1.2, so the grade routes every net after its ECO repair (about an hour at 8 threads) and its last hold repair is kept to what threshold swaps cannot mend. A repair that adds cells after that route would meet the block again.
 - Hold at FF stands 0.5 ps over its goal at two endpoints whose paths have no slower flavour left (``u_intake.capture_extent[105]/SI``, ``u_bitmap_0.applied_address[4]/SI``); clock slew at TT stands at 58.3 ps against 60 ps, and the worst slew at SS at 319.9 ps against 320 ps, on long nets of placement buffers (``place5882`` drives 33 fF over 116 um) that no stage after the tree re-buffers.
 - Run 13 went on to the tree after two placement trials; the plan asks for three well-founded attempts at the gate before going on without meeting it. Trial 2 stood 3.9 ps short of +10 ps on global-route parasitics. Trial 3, made afterwards as a study with the ECO's capture-clock delays modelled at placement, met the gate (+12.0 ps, SLVT 4.42%); a build from it, with the clock buffers placed before the tree, has not been made.

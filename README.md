@@ -35,7 +35,7 @@ Release 1.3, the 950 MHz grade of revision 1.1, is the newest signed-off release
 
 A release is signed off only when `signoff run` with `--release` on its configuration gives SIGNOFF PASS and every own check of the release passes on the same database. The own checks are the project's scripts for the targets that the command does not measure. A miss stands in `signoff/pending` with its figure until it is closed. Releases 1.0 to 1.3 have none.
 
-Release 1.3 is revision 1.1 implemented again for a `clk` period of 1.052 ns (950.6 MHz), pin-compatible with release 1.2: the same outline, pins, layers, keep-out, macro positions, power grid and bump map, and the same RTL. `make signoff-1.3` gave SIGNOFF PASS with `--release` on run 13's database, and every own check passed (SIGNOFF PASS with 29 checks passed (setup +12.1 ps at SS, hold +12.5 ps at FF, 50.75 mW, mean latency within 3.0 ps of release 1.2's), in 2,466 s at 6 cores with every stage current). Its flow is the grade's synthesis at 1.052 ns, an SLVT-first setup repair at placement, release 1.2's tree and route stages, an ECO of threshold swaps, six capture-clock buffers and release 1.2's repair, the route of every net from that repaired database, hold and slew mended by threshold swaps that change no wire, and a leakage recovery that holds slew. Its run record is [runs/r13_speed_grade.rst](runs/r13_speed_grade.rst); the integration notes give its constraints, latency, power and IR beside release 1.2's.
+Release 1.3 is revision 1.1 implemented again for a `clk` period of 1.052 ns (950.6 MHz), pin-compatible with release 1.2: the same outline, pins, layers, keep-out, macro positions, power grid and bump map, and the same RTL. `make signoff-1.3` gave SIGNOFF PASS with `--release` (29 checks passed) on run 13's database, and every own check passed. A clean checkout built it again from an empty build folder, with databases byte for byte equal to run 13's, and `make signoff` there gave SIGNOFF PASS with `--release` and the same figures, every own check passing. Its flow is the grade's synthesis at 1.052 ns, an SLVT-first setup repair at placement, release 1.2's tree and route stages, an ECO of threshold swaps, six capture-clock buffers and release 1.2's repair, the route of every net from that repaired database, hold and slew mended by threshold swaps that change no wire, and a leakage recovery that holds slew. Its run record is [runs/r13_speed_grade.rst](runs/r13_speed_grade.rst); the integration notes give its constraints, latency, power and IR beside release 1.2's.
 
 Release 1.2 is revision 1.1 implemented again from placement on, for hold margin at FF (+13.6 ps at FF, +12.1 ps at SS, 44.54 mW at 850 MHz). Release 1.1 adds bit 3 of `IRQ_STATUS` and `IRQ_ENABLE` for backend-error completions and changes `ID` and `IDCODE`. Releases 1.0, 1.1 and 1.2 still build at the head (`make digests-check`: 38 stages, every stage of the three releases, and 3 tools the same). Each release's changes, figures and clean-checkout runs are in [doc/releases.rst](doc/releases.rst).
 
@@ -60,7 +60,7 @@ The tools needed are the `signoff` command (the project's sign-off), OpenROAD-fl
 | `make signoff` | the newest signed-off release, today `make signoff-1.3` |
 | `make signoff-1.2` | release 1.2 from a clean checkout to GDS, its sign-off with `--release` and its own checks (4 h 14 min at 8 threads) |
 | `make signoff-1.1` | releases 1.0 and 1.1 from a clean checkout, each with its sign-off and own checks (4 h 2 min at 8 threads) |
-| `make signoff-1.3` | release 1.3 from a clean checkout, its sign-off with `--release` and its own checks (a clean checkout of the flow of commit 82f997b is being timed) |
+| `make signoff-1.3` | release 1.3 from a clean checkout, its sign-off with `--release` and its own checks (3 h 44 min at 8 threads from an empty build folder) |
 | `make views`, `make views-check` | release 1.3's hand-off views in `build/views/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, one SDC per mode, chain file, test program description) and their four checks (12 and 19 minutes on run 13's database, views at 2 threads) |
 | `make views12`, `make views12-check` | release 1.2's hand-off views in `build/views12/` and their checks |
 | `make views11`, `make views10` | release 1.1's views in `build/views11/` and 1.0's in `build/views10/`, each with a `-check` target (21 minutes for 1.1's checks) |
