@@ -56,7 +56,7 @@ The tools needed are the `signoff` command (the project's sign-off), OpenROAD-fl
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `make digests-check`, then `signoff run --only lock,design,bench,coverage,mutants` on the 1.1 configuration and sources (6 threads) beside release 1.3's flow through placement, stitching and its SLVT-first repair (8 threads), then `signoff run --early` on that database with the grade's configuration and the floorplan and scan checker; 5 passed in 1,255 s (21 minutes) from a fresh clone of 03343be with an empty build folder and an empty HOME, beside a detailed route of 8 threads (`bash .ci/run`, apt installs included) |
+| `make ci` | the test command: `make digests-check`, then `signoff run --only lock,design,bench,coverage,mutants` on the 1.1 configuration and sources (6 threads) beside release 1.3's flow through placement, stitching and its SLVT-first repair (8 threads), then `signoff run --early` on that database with the grade's configuration and the floorplan and scan checker; 5 passed in 1,065 s (18 minutes) from a fresh clone of f04c44c with an empty build folder and an empty HOME (`bash .ci/run`, apt installs included) |
 | `make signoff` | the newest signed-off release, today `make signoff-1.3` |
 | `make signoff-1.2` | release 1.2 from a clean checkout to GDS, its sign-off with `--release` and its own checks (4 h 14 min at 8 threads) |
 | `make signoff-1.1` | releases 1.0 and 1.1 from a clean checkout, each with its sign-off and own checks (4 h 2 min at 8 threads) |
