@@ -7,18 +7,22 @@ R13 := build/r13
 R13_PLACE := $(R13)/place
 R13_PD := $(R13)/pd
 R13_SDC := constraints/g950/flow.sdc
+# the sources: revision 1.1 for release 1.3 (release 1.5 gives revision 1.2's, mk/r15.mk)
+R13_JSON ?= $(ECO11_JSON)
+R13_SOURCES ?= eco11-src
+R13_RTL = $(shell jq -r '.files[]' $(R13_JSON))
 R13_ORFS := $(CURDIR)/$(R13)/orfs
 R13_ORFS_ARGS = -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/g950_config.mk WORK_HOME=$(R13_ORFS) \
-  PROJECT_ROOT=$(CURDIR) DESIGN_JSON=$(abspath $(ECO11_JSON)) SYNTH_SDC=$(abspath $(R13_SDC)) \
+  PROJECT_ROOT=$(CURDIR) DESIGN_JSON=$(abspath $(R13_JSON)) SYNTH_SDC=$(abspath $(R13_SDC)) \
   NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)"
 R13_PLACE_OPENROAD = PD=$(R13_PLACE) FLOW_SDC=$(R13_SDC) openroad -exit -no_splash -threads $(THREADS)
 R13_OPENROAD = PD=$(R13_PD) FLOW_SDC=$(R13_SDC) openroad -exit -no_splash -threads $(THREADS)
 
 .PHONY: r13-synth r13-floorplan r13-pins r13-pdn r13-scan r13-place
 
-r13-synth: eco11-src
+r13-synth: $(R13_SOURCES)
 	@mkdir -p $(R13_PLACE)/logs $(R13_PLACE)/reports $(R13_PLACE)/images
-	$(call stage_run,$(R13_PLACE)/1_synth.v,flow/config.mk flow/g950_config.mk flow/g950_synth_keep.tcl $(ECO11_JSON) $(ECO11_RTL) $(call sdc_inputs,$(R13_SDC)),\
+	$(call stage_run,$(R13_PLACE)/1_synth.v,flow/config.mk flow/g950_config.mk flow/g950_synth_keep.tcl $(R13_JSON) $(R13_RTL) $(call sdc_inputs,$(R13_SDC)),\
 	  rm -rf $(R13_ORFS) && \
 	  $(MAKE) $(R13_ORFS_ARGS) $(R13_ORFS)/results/asap7/skien_srr/base/1_2_yosys.v > $(R13_PLACE)/logs/1_synth.log 2>&1 && \
 	  cp $(R13_ORFS)/results/asap7/skien_srr/base/1_2_yosys.v $(R13_PLACE)/1_synth.v && \
