@@ -1,8 +1,8 @@
-CI_CONFIG := signoff/skien_srr_r14.toml
-# the function checks judge release 1.1's patched sources; the flow through placement with the spare
-# sites reserved, stitch and the SLVT-first setup repair is release 1.4's
-CI_FUNCTION_CONFIG := signoff/skien_srr_r11.toml
-CI_PLACED = $(R14_PD)/3_stitch.odb
+CI_CONFIG := signoff/skien_srr_r15.toml
+# the function checks judge revision 1.2's patched sources; the flow through placement, stitch and the
+# SLVT-first setup repair is release 1.5's
+CI_FUNCTION_CONFIG := signoff/skien_srr_r15.toml
+CI_PLACED = $(R15_PD)/3_stitch.odb
 CI_FUNCTION_THREADS := 6
 CI_FLOW_THREADS := 8
 CI_LOGS := build/ci
@@ -16,9 +16,9 @@ SCAN_UNSTITCHED ?= 0
 ci:
 	@mkdir -p $(CI_LOGS); \
 	passed=0; failed=0; \
-	$(MAKE) --no-print-directory eco11-src || exit 1; \
+	$(MAKE) --no-print-directory rev12-src || exit 1; \
 	echo "== ci-function (in the background, log $(CI_LOGS)/function.log)"; \
-	$(MAKE) --no-print-directory ci-function -o eco11-src > $(CI_LOGS)/function.log 2>&1 & function_pid=$$!; \
+	$(MAKE) --no-print-directory ci-function -o rev12-src -o eco11-src > $(CI_LOGS)/function.log 2>&1 & function_pid=$$!; \
 	for step in digests place early floorplan; do \
 	  echo "== ci-$$step"; \
 	  if $(MAKE) --no-print-directory ci-$$step; then \
@@ -40,14 +40,14 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-ci-function: eco11-src
+ci-function: rev12-src
 	signoff run $(CI_FUNCTION_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(CI_FUNCTION_THREADS)
 
 ci-digests: digests-check
 
-# The 1.1 sources are patched once ahead of both, since the function checks read them meanwhile.
+# The 1.2 sources are patched once ahead of both, since the function checks read them meanwhile.
 ci-place:
-	$(MAKE) --no-print-directory r14-slvt -o eco11-src THREADS=$(CI_FLOW_THREADS)
+	$(MAKE) --no-print-directory r15-slvt -o rev12-src -o eco11-src THREADS=$(CI_FLOW_THREADS)
 
 ci-early:
 	signoff run $(CI_CONFIG) --early $(CI_PLACED) --out build/signoff/ci-early -j 4

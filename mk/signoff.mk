@@ -57,7 +57,19 @@ R14_CHECKS = ODB=$(R14_PD)/7_final.odb CHAIN_FILE=$(R14_PD)/skien_srr_r12_chains
   R12_HOLD_BUFFER_LIMIT=$(R14_HOLD_BUFFER_LIMIT) R12_HOLD_BUFFER_ESTIMATE=$(R14_HOLD_BUFFER_ESTIMATE) \
   SPARE_LIST=doc/skien_srr_spares.txt VIEW=$(R14_PD)/7_final VIEWS_CHECK=$(R14_CHECKS_DIR)
 
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.1-only signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.4-figures
+R15_SIGNOFF_OUT ?= build/signoff/r15
+R15_SIGNOFF_FLAGS ?= --release
+
+# The own checks of release 1.5 are release 1.3's, on its own final database, chain file, netlist,
+# sign-off runs and revision 1.2's design file, with release 1.3's hold buffer estimate.
+R15_CHECKS = ODB=$(R15_PD)/7_final.odb CHAIN_FILE=$(R15_PD)/skien_srr_r12_chains.txt \
+  NETLIST=$(R15_PD)/7_final.v CHAINS=$(R15_PD)/skien_srr_r12_chains.txt GATESIM=build/scan_sim15 \
+  CHECKS_DIR=build/checks15 IR_DIR=build/ir15 DESIGN_JSON=$(REV12_JSON) SIGNOFF_OUT=$(R15_SIGNOFF_OUT) \
+  IR_BIST_OUT=build/signoff/r15_bist_ir IR_BIST_CONFIG=signoff/skien_srr_r15_bist_ir.toml PD=$(R15_PD) \
+  CONSTRAINTS_DIR=constraints/g950 IR_CORE_MHZ=950 IR_BIST_PERIOD_NS=1.052 \
+  R12_HOLD_BUFFER_ESTIMATE=$(R13_HOLD_BUFFER_ESTIMATE) VIEW=$(R15_PD)/7_final VIEWS_CHECK=build/checks15
+
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.1-only signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.4-figures signoff-1.5
 
 # signoff-1.1 builds releases 1.0 and 1.1 from a clean checkout: release 1.0 to GDS, the command on it, its BIST power and IR
 # run and the project's own checks; then release 1.1's ECO on 1.0's database and the same again.
@@ -129,6 +141,17 @@ signoff-1.4: r14-gds signoff/skien_srr.bumps.toml
 	done; \
 	if [ -n "$$failed" ]; then echo "release 1.4 failed:$$failed"; exit 1; fi; \
 	echo "release 1.4: signoff and own checks passed"
+
+# release 1.5, revision 1.2 at the grade by release 1.3's flow, from a clean checkout: its stages, the
+# command with the grade's limits, its BIST power and IR run at 950 MHz, and release 1.3's own checks
+signoff-1.5: r15-gds signoff/skien_srr.bumps.toml
+	@failed=""; \
+	signoff run signoff/skien_srr_r15.toml --out $(R15_SIGNOFF_OUT) -j $(THREADS) $(R15_SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	for check in scan-sim xcheck views-bist ir-bist-window ir-bist checks check-latency check-hold-buffers; do \
+	  $(MAKE) --no-print-directory $$check $(R15_CHECKS) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "release 1.5 failed:$$failed"; exit 1; fi; \
+	echo "release 1.5: signoff and own checks passed"
 
 # the figures of release 1.4's row in the README, from its sign-off report and the own checks' verdicts
 R14_FIGURES := setup_slack_ns hold_slack_ns power_mw clock_slew_ps clock_latency_ns port_skew_ns ir_drop_pct \

@@ -1,21 +1,25 @@
-# The hand-off views are those of the current release, 1.4: its final database, layout, chain file,
-# sign-off report and design, with the grade's SDCs of constraints/g950. VIEWS13 gives release 1.3's,
-# VIEWS12 release 1.2's, VIEWS11 release 1.1's from its ECO database and VIEWS10 release 1.0's from run
-# 08's; 1.2 and earlier take the SDCs of constraints/. R14_PD, R13_PD, R12_PD, ECO11_PD and the sign-off
-# folders come from mk/r14.mk, mk/r13.mk, mk/r12.mk, mk/eco.mk and mk/signoff.mk, read before this file.
+# The hand-off views are those of the current release, 1.5: its final database, layout, chain file,
+# sign-off report and design, with the grade's SDCs of constraints/g950. VIEWS14 gives those of release
+# 1.4's flow, VIEWS13 release 1.3's, VIEWS12 release 1.2's, VIEWS11 release 1.1's from its ECO database
+# and VIEWS10 release 1.0's from run 08's; 1.2 and earlier take the SDCs of constraints/. R15_PD,
+# R14_PD, R13_PD, R12_PD, ECO11_PD and the sign-off folders come from mk/r15.mk, mk/r14.mk, mk/r13.mk,
+# mk/r12.mk, mk/eco.mk and mk/signoff.mk, read before this file.
 VIEWS_DIR ?= build/views
 VIEWS_LOGS ?= build/views_logs
 VIEWS_LIBERTY ?= build/views_liberty
 VIEWS_SDC_DIR ?= constraints/g950
-VIEWS_DB ?= $(R14_PD)/7_final.odb
-VIEWS_GDS ?= $(R14_PD)/7_final.gds
-VIEWS_CHAINS ?= $(R14_PD)/skien_srr_r12_chains.txt
-VIEWS_DESIGN_JSON ?= $(ECO11_JSON)
+VIEWS_DB ?= $(R15_PD)/7_final.odb
+VIEWS_GDS ?= $(R15_PD)/7_final.gds
+VIEWS_CHAINS ?= $(R15_PD)/skien_srr_r12_chains.txt
+VIEWS_DESIGN_JSON ?= $(REV12_JSON)
 VIEWS_PARASITICS ?= extract
 VIEWS_THREADS ?= 2
 VIEWS_CHECK ?= build/views_check
-VIEWS_SIGNOFF_REPORT ?= $(R14_SIGNOFF_OUT)/report.json
+VIEWS_SIGNOFF_REPORT ?= $(R15_SIGNOFF_OUT)/report.json
 ifeq ($(VIEWS_DB),/7_final.odb)
+$(error mk/views.mk: R15_PD is not set; mk/r15.mk must be read first)
+endif
+ifeq ($(R14_PD),)
 $(error mk/views.mk: R14_PD is not set; mk/r14.mk must be read first)
 endif
 ifeq ($(R13_PD),)
@@ -44,14 +48,32 @@ VIEWS_SEQUENTIAL := $(foreach flavour,L R SL,$(foreach corner,SS TT FF,\
 VIEWS_GATE_CONDITION := when : "(ENA) + (!ENA \* SE)";
 
 .PHONY: views views-only views-check views-timing views-model views-scan views-bist views10 views10-only views10-check \
-  views11 views11-only views11-check views12 views12-only views12-check views13 views13-only views13-check
+  views11 views11-only views11-check views12 views12-only views12-check views13 views13-only views13-check \
+  views14 views14-only views14-check
 
-# release 1.4: r14-gds runs its stages; views-only takes the final database and layout as they stand
-views: r14-gds
+# release 1.5: r15-gds runs its stages; views-only takes the final database and layout as they stand
+views: r15-gds
 	@$(MAKE) --no-print-directory views-only
 
 views-only: $(VIEW_FILES)
 	@ls -l $(VIEW_FILES)
+
+# release 1.4's flow
+# The same rules run in a make of their own, on the final database of release 1.4's flow, into
+# build/views14.
+VIEWS14_DIR ?= build/views14
+VIEWS14 = VIEWS_DIR=$(VIEWS14_DIR) VIEWS_LOGS=$(VIEWS14_DIR)_logs VIEWS_CHECK=$(VIEWS14_DIR)_check VIEWS_SDC_DIR=constraints/g950 \
+  VIEWS_DB=$(R14_PD)/7_final.odb VIEWS_GDS=$(R14_PD)/7_final.gds VIEWS_CHAINS=$(R14_PD)/skien_srr_r12_chains.txt \
+  VIEWS_SIGNOFF_REPORT=$(R14_SIGNOFF_OUT)/report.json VIEWS_DESIGN_JSON=$(ECO11_JSON)
+
+views14: r14-gds
+	@$(MAKE) --no-print-directory views14-only
+
+views14-only:
+	@$(MAKE) --no-print-directory views-only $(VIEWS14)
+
+views14-check:
+	@$(MAKE) --no-print-directory views-check $(VIEWS14)
 
 # release 1.3
 # The same rules run in a make of their own, on release 1.3's final database with the grade's SDCs,
