@@ -124,7 +124,7 @@ The three clocks are asynchronous to each other in ``func``, ``bist`` and ``capt
 Resets and power-up
 -------------------
 
-Each reset can be asserted at any time and in any order, with the minimum lengths given in the interface. At power-up one order must be kept: ``rst_n`` must stay asserted for at least 48 ``clk`` cycles after ``apb_presetn`` is first asserted. The APB side's reset takes effect up to three ``apb_pclk`` cycles after ``apb_presetn`` falls, and until then its power-up state can hold a request that a ``clk`` domain already out of reset would serve. ``clk`` and ``apb_pclk`` must run during both resets, because both are synchronized to their clocks. Later resets need no order, except when the part leaves scan test, whose flops hold pattern data as at power-up.
+Each reset can be asserted at any time and in any order, with the minimum lengths given in the interface. At power-up two orders must be kept. ``rst_n`` must stay asserted for at least 48 ``clk`` cycles after ``apb_presetn`` is first asserted, and the TAP must be reset before ``rst_n`` is released, by ``jtag_trst_n`` or by five ``jtag_tck`` cycles with ``jtag_tms`` high. The APB side's reset takes effect up to three ``apb_pclk`` cycles after ``apb_presetn`` falls, and until then its power-up state can hold a request that a ``clk`` domain already out of reset would serve. The TAP's power-up state can hold a BIST start in the same way, and only the TAP's own reset withdraws it. ``clk`` and ``apb_pclk`` must run during both resets, because both are synchronized to their clocks. Later resets need no order, except when the part leaves scan test, whose flops hold pattern data as at power-up.
 
 The neighbours must also keep these rules:
 

@@ -6,7 +6,7 @@ Skien-SRR is reached through six valid/ready data ports, an APB register file, a
 Revisions
 ---------
 
-Revision 1.1 changes the register file and the TAP and leaves every other port, field and timing as in revision 1.0. Rows and rules that differ are marked with their revision.
+Revision 1.1 changes the register file and the TAP and leaves every other port, field and timing as in revision 1.0. Revision 1.2 changes how ``rst_n`` and Test-Logic-Reset meet a BIST start from the TAP (see Resets) and keeps the ``ID`` and ``IDCODE`` values of revision 1.1. Rows and rules that differ are marked with their revision.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +30,7 @@ Revision 1.1 changes the register file and the TAP and leaves every other port, 
 Conventions
 -----------
 
-A transfer happens at a rising edge of its clock at which both valid and ready are high. A valid output stays high, with its data unchanged, until the transfer. Bit 0 is the least significant bit. A field shown as reserved is driven as zero on outputs and ignored on inputs. Sector numbers count 4 KiB sectors, and host buffer addresses are 4 KiB page numbers (byte address bits 51:12).
+A transfer happens at a rising edge of its clock at which both valid and ready are high. A valid output stays high, with its data unchanged, until the transfer. The same holds for the valid inputs, so the queue engine, firmware and the storage backend must never withdraw a valid or change its data before the transfer. Bit 0 is the least significant bit. A field shown as reserved is driven as zero on outputs and ignored on inputs. Sector numbers count 4 KiB sectors, and host buffer addresses are 4 KiB page numbers (byte address bits 51:12).
 
 Ports
 -----
@@ -154,7 +154,7 @@ Command
      - reserved
      -
 
-A command is rejected, with no sub-read and a read completion of status range error, when its count is 0 or above 64, or when its offset plus its count is above 64.
+A command is rejected, with no sub-read and a read completion of status range error, when its count is 0 or above 64, or when its offset plus its count is above 64. A rejected command is never punted, even when its window is missing.
 
 Window index and tag
 --------------------
@@ -276,7 +276,7 @@ Sub-read completion
      - reserved
      -
 
-The backend completes every sub-read exactly once, in any order. ``subcpl_ready`` is high except while ``rst_n`` is in effect. A completion whose context is free, or whose outstanding count is already zero, is a stray: it is dropped, counted in ``STRAY_COUNT`` and sets ``IRQ_STATUS.stray``.
+The backend completes every sub-read exactly once, in any order. ``subcpl_ready`` is high except while ``rst_n`` is in effect. A command holds its context from its acceptance until it retires, which for a command of one run is the completion delay D plus 10 cycles, where D counts from the sub-read's transfer to its completion's. The block therefore accepts one command per cycle while every completion delay is at most 54 cycles, and the 64 contexts limit a longer delay to 64 / (D + 10) commands per cycle (``make rate-study``). A completion whose context is free, or whose outstanding count is already zero, is a stray: it is dropped, counted in ``STRAY_COUNT`` and sets ``IRQ_STATUS.stray``.
 
 Read completion
 ---------------
@@ -301,6 +301,8 @@ Read completion
      -
 
 Exactly one read completion leaves for every accepted command, in command order. Status backend error is given when any sub-read completion of the command had its error bit set. A command whose window is missing completes with status punted once its punt has entered the punt queue.
+
+The block holds at most 68 accepted commands whose read completions have not left: one in each of the 64 contexts and four retired ones queued at the port. The queue engine must take read completions without waiting for any command to be accepted, because ``cmd_ready`` stays low until read completions leave whenever 68 commands are held or a BIST start is pending.
 
 Punt
 ----
@@ -358,7 +360,7 @@ The cycle after the header is accepted, the tag word at the index is written wit
 Registers
 ---------
 
-The register file is an APB completer. Addresses are byte addresses of 32-bit words. An access to an address not in the table completes with ``apb_pslverr`` high, reads zero and changes nothing. Writes to read-only bits are ignored. An access to a register that lives in the ``clk`` domain completes after a request and acknowledge handshake across the clocks, with ``apb_pready`` low meanwhile, typically four to six ``apb_pclk`` cycles.
+The register file is an APB completer. Addresses are byte addresses of 32-bit words. An access to an address not in the table completes with ``apb_pslverr`` high, reads zero and changes nothing. Writes to read-only bits are ignored. An access to a register that lives in the ``clk`` domain completes after a request and acknowledge handshake across the clocks, with ``apb_pready`` low meanwhile, typically four to six ``apb_pclk`` cycles. A write to a register of the APB domain takes effect at the ``apb_pclk`` edge at which ``apb_pready`` rises for it, which is the edge that ends its setup phase.
 
 .. list-table::
    :header-rows: 1
@@ -382,7 +384,7 @@ The register file is an APB completer. Addresses are byte addresses of 32-bit wo
      - ``STATUS``
      - RO
      - ``clk``
-     - bit 0: table ready (the tag sweep after reset has finished); bit 1: BIST start pending; bit 2: BIST running; bits 8:3: contexts in use (0 to 63, 63 also for 64)
+     - bit 0: table ready (the tag sweep after reset has finished); bit 1: BIST start pending; bit 2: BIST running; bits 8:3: contexts in use (0 to 63, 63 also for 64); a context is in use from its command's acceptance until the command retires, which can be before its read completion leaves
    * - 0x00C
      - ``IRQ_STATUS``
      - RW1C
@@ -412,12 +414,12 @@ The register file is an APB completer. Addresses are byte addresses of 32-bit wo
      - ``SUBREAD_COUNT``
      - RO
      - ``clk``
-     - sub-reads issued
+     - sub-reads transferred
    * - 0x028
      - ``PUNT_COUNT``
      - RO
      - ``clk``
-     - punts issued
+     - punts transferred
    * - 0x02C
      - ``STRAY_COUNT``
      - RO
@@ -513,7 +515,7 @@ A start is accepted only while BIST is neither pending nor running. An accepted 
 Test access port
 ----------------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register. ``jtag_trst_n`` clears the controller, which then stays in Test-Logic-Reset, and loads ``IDCODE``. ``jtag_tms`` must be high while ``jtag_trst_n`` rises. Five ``jtag_tck`` cycles with ``jtag_tms`` high also reset the controller.
+The TAP follows IEEE 1149.1 in its controller, its 4-bit instruction register, the ``BYPASS`` and ``IDCODE`` registers and the timing of ``jtag_tdi``, ``jtag_tms`` and ``jtag_tdo``. It has no boundary-scan register, so SAMPLE/PRELOAD and EXTEST select ``BYPASS`` like every unlisted code, and boundary scan belongs to the chip. ``jtag_trst_n`` clears the controller, which then stays in Test-Logic-Reset, and loads ``IDCODE``. ``jtag_tms`` must be high while ``jtag_trst_n`` rises. Five ``jtag_tck`` cycles with ``jtag_tms`` high also reset the controller. Test-Logic-Reset withdraws a BIST start that the ``clk`` domain has not yet taken (1.2).
 
 .. list-table::
    :header-rows: 1
@@ -558,7 +560,7 @@ The instruction register captures 0101.
      - the last run was started from the TAP
      - reserved
 
-Captured values come from the ``clk`` domain through synchronizers and are stable while done is set.
+A start is requested at the rising ``jtag_tck`` edge that leaves Update-DR and reaches the ``clk`` domain a few ``clk`` cycles after that edge. Captured values come from the ``clk`` domain through synchronizers and are stable while done is set.
 
 Scan
 ----
@@ -580,7 +582,7 @@ Each reset is asserted low at any time. ``rst_n`` and ``apb_presetn`` are synchr
    * - ``rst_n``
      - 8 ``clk`` cycles
      - the whole ``clk`` domain: pipeline, punt queue, fill sequencer, contexts, counters, BIST state and results, the ``clk`` side of every crossing. After release, a sweep writes zero to all 256 tag words, and ``cmd_ready`` and ``fill_ready`` stay low for those 256 cycles
-     - APB accesses to ``clk``-domain registers wait, with ``apb_pready`` low, until the reset has ended, and then return reset values. A TAP capture returns the reset BIST status. Every command, fill and sub-read that is outstanding, or that is accepted in the cycles before the reset takes effect, is abandoned and gets no completion. The storage backend must be reset together with ``rst_n`` and abandon its sub-reads, because context numbers are reused after the reset.
+     - An APB access that the ``clk`` side served before the reset took effect completes with what it read or did, and may complete during the reset. Any other access to a ``clk``-domain register waits, with ``apb_pready`` low, until the reset has ended, and then returns reset values. A TAP capture returns the reset BIST status. A BIST start from the TAP that the ``clk`` side took before the reset is not taken again, and one whose request reaches the ``clk`` side during the reset is taken once the reset has ended, unless Test-Logic-Reset has withdrawn it by then (1.2). Every command, fill and sub-read that is outstanding, or that is accepted in the cycles before the reset takes effect, is abandoned and gets no completion. The storage backend must be reset together with ``rst_n`` and abandon its sub-reads, because context numbers are reused after the reset.
    * - ``apb_presetn``
      - 4 ``apb_pclk`` cycles
      - ``IRQ_STATUS``, ``IRQ_ENABLE``, ``apb_irq`` and the APB side of every crossing. ``apb_pready`` is low while the reset is in effect.
@@ -590,7 +592,7 @@ Each reset is asserted low at any time. ``rst_n`` and ``apb_presetn`` are synchr
      - the TAP controller, its instruction register (to ``IDCODE``) and the TCK side of its crossing
      - A BIST start from the TAP that was in progress is either accepted in full or not at all. A running BIST run continues.
 
-All three resets may be asserted together, in any order. At power-up the state of both domains is unknown until their own resets have taken effect, and the APB side's reset takes effect up to three ``apb_pclk`` cycles after ``apb_presetn`` falls. A request left by the APB side's power-up state would be served by a ``clk`` domain already out of reset, so at power-up ``rst_n`` must stay asserted for at least 48 ``clk`` cycles after ``apb_presetn`` is first asserted. Later resets need no such order.
+All three resets may be asserted together, in any order. At power-up the state of both domains is unknown until their own resets have taken effect, and the APB side's reset takes effect up to three ``apb_pclk`` cycles after ``apb_presetn`` falls. A request left by the APB side's power-up state would be served by a ``clk`` domain already out of reset, so at power-up ``rst_n`` must stay asserted for at least 48 ``clk`` cycles after ``apb_presetn`` is first asserted. The TAP's power-up state can likewise hold a BIST start, so at power-up the TAP must also be reset before ``rst_n`` is released, by ``jtag_trst_n`` or by five ``jtag_tck`` cycles with ``jtag_tms`` high. Both orders also hold when the part leaves scan test. Later resets need no such order.
 
 Ordering where requests meet
 ----------------------------

@@ -109,7 +109,7 @@ The picture is the routed design of run 08 (241.38 x 160.92 um): the macro row a
      - run 08, ``signoff`` power
    * - command rate, sustained workload
      - at least 0.98
-     - 1.000
+     - 1.000, with every sub-read completed within 54 cycles of its transfer (the bench's backend takes 16 to 48)
      - bench ``+test=workload``
    * - sub-read rate, sustained workload
      - at least 0.98

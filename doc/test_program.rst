@@ -12,10 +12,10 @@ Every test starts from reset. ``clk`` (850 MHz), ``apb_pclk`` (100 MHz) and ``jt
 
 #. Assert ``rst_n``, ``apb_presetn`` and ``jtag_trst_n`` with ``jtag_tms`` high.
 #. Release ``apb_presetn`` after at least 4 ``apb_pclk`` cycles. Release ``rst_n`` no earlier than 48 ``clk`` cycles after ``apb_presetn`` first fell. The testbench holds all three for 100 ns and releases them together, which meets both rules.
-#. Release ``jtag_trst_n`` with ``jtag_tms`` still high. The controller stays in Test-Logic-Reset with ``IDCODE`` selected. On a tester without ``jtag_trst_n``, five ``jtag_tck`` cycles with ``jtag_tms`` high reset the controller instead.
+#. Release ``jtag_trst_n`` with ``jtag_tms`` still high. The controller stays in Test-Logic-Reset with ``IDCODE`` selected. On a tester without ``jtag_trst_n``, five ``jtag_tck`` cycles with ``jtag_tms`` high reset the controller instead, and they must end before ``rst_n`` is released.
 #. After ``rst_n`` the block writes zero to all 256 tag words, which takes 256 ``clk`` cycles. ``STATUS`` bit 0 reads 1 once the sweep has ended. A BIST start issued earlier stays pending until then.
 
-The order of step 2 is needed because the APB side's reset takes effect up to three ``apb_pclk`` cycles after ``apb_presetn`` falls, and a request left in the APB side by its power-up state must not reach a ``clk`` domain that is already out of reset. After scan test every flop holds pattern data, as at power-up, so the same order is used when the part leaves scan test.
+The order of step 2 is needed because the APB side's reset takes effect up to three ``apb_pclk`` cycles after ``apb_presetn`` falls, and a request left in the APB side by its power-up state must not reach a ``clk`` domain that is already out of reset. The TAP's reset must come before the release of ``rst_n`` for the same reason, because the TAP's power-up state can hold a BIST start. After scan test every flop holds pattern data, as at power-up, so the same order is used when the part leaves scan test.
 
 Memory BIST
 -----------
@@ -145,11 +145,11 @@ The data register shifts out the value captured at Capture-DR and takes the shif
 
 #. Optionally scan the data register while ``IDCODE`` is selected and compare it with 0x2535_2001 (0x1535_2001 for revision 1.0), leaving out bits 11:1.
 #. Scan ``1000`` into the instruction register.
-#. Scan 0x001FF9 into the ``BIST`` register. This sets the start bit with all ten macros in the mask. The start is requested at Update-DR.
+#. Scan 0x001FF9 into the ``BIST`` register. This sets the start bit with all ten macros in the mask. The start is requested as the BIST data register of the interface gives.
 #. Scan 0x000000 to poll, which starts nothing. Repeat until a capture shows done set and running or pending clear.
 #. Compare the capture with the expected word. After a passing run of all ten macros started from the TAP it reads 0xFFFFF9, and after one started through APB it reads 0x7FFFF9.
 
-The status reaches ``jtag_tck`` through two-flop synchronizers, and done passes one more flop, so the first capture after a start can still show done from the previous run. The start reaches the ``clk`` domain within a few ``clk`` cycles, so with the specified clocks that capture already shows running or pending set, and the rule of step 4 is never met early.
+The status reaches ``jtag_tck`` through two-flop synchronizers, and done passes one more flop, so the first capture after a start can still show done from the previous run. The start reaches the ``clk`` domain long before the next Capture-DR, so with the specified clocks that capture already shows running or pending set, and the rule of step 4 is never met early.
 
 Through APB
 ~~~~~~~~~~~
