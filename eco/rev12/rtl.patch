@@ -1,24 +1,25 @@
 --- a/rtl/srr_tap.sv
 +++ b/rtl/srr_tap.sv
-@@ -150,6 +150,7 @@
+@@ -150,6 +150,8 @@
    end
  
    // bist start, queued while an earlier one is still crossing
-+  // test-logic-reset clears a queued start and the request, so that the controller's reset leaves no start behind
++  // the edge that enters test-logic-reset already clears the queued start and the request, so that the
++  // fifth of five tms-high cycles leaves no start behind
    assign start_update = (state == UPDATE_DR) & select_bist & data_shift[0];
    assign crossing_idle = ~request & ~acknowledge_tck;
    assign issue_direct = start_update & crossing_idle & ~start_waiting;
-@@ -159,6 +160,9 @@
+@@ -159,6 +161,9 @@
      if (!jtag_trst_n) begin
        start_waiting <= 1'b0;
        request <= 1'b0;
-+    end else if (state == TEST_LOGIC_RESET) begin
++    end else if (next_state == TEST_LOGIC_RESET) begin
 +      start_waiting <= 1'b0;
 +      request <= 1'b0;
      end else begin
        if (issue_queued)
          start_waiting <= start_update;
-@@ -194,9 +198,10 @@
+@@ -194,9 +199,10 @@
      .data_out (request_clk)
    );
  
