@@ -155,6 +155,18 @@ The read steering of the intake changed after the first placed runs, and the cha
      - Power-up rule in the interface: ``rst_n`` stays asserted for at least 48 ``clk`` cycles after ``apb_presetn`` is first asserted. The four-state simulation needs 38. An RTL guard was not taken, because the ``clk`` side cannot tell a power-up request from one that waits across a later ``rst_n`` alone.
      - four-state simulation (``make xcheck``) at the power-up sequence, and seen failing at 8 cycles
      - ``make xcheck`` passes at 48 cycles and fails at 8, where ``cmd_ready`` and ``fill_ready`` are unknown from 316.6 ns on the netlist and the RTL
+   * - 8
+     - A BIST start from the TAP is served again by every ``rst_n`` while ``jtag_tck`` is stopped. The ``clk`` side of the start crossing cleared its acknowledge in reset, and the ``jtag_tck`` side's request stays high until the acknowledge has crossed back, so after the reset the held request raised ``tap_start`` again with the held mask: ``cmd_ready`` low after the sweep and a second run of every masked macro (revision 1.1 and every release built from it).
+     - high
+     - Revision 1.2: in reset the acknowledge keeps ``acknowledge & request_clk``, as the register file's APB access crossing does, so a start that was served is never served again. The interface's ``rst_n`` row states the outcome.
+     - bench ``+test=resets +part=tap``: a finished start with ``jtag_tck`` stopped, then ``rst_n`` alone twice; ``rst_n`` at 0 to 11 quarter ``jtag_tck`` cycles after a start's request
+     - passes on revision 1.2, fails on revision 1.1 (``cmd_ready`` low 265 cycles after ``rst_n``, ``BIST_STATUS`` 0x0020_0000)
+   * - 9
+     - The TAP's power-up state can hold a BIST start. Only ``jtag_trst_n`` cleared the start flops, so five TMS-high ``jtag_tck`` cycles left such a start in place, and the ``clk`` side served it once its own reset ended: a run that nobody requested, during which an APB start is ignored.
+     - high
+     - Revision 1.2: the edge that enters Test-Logic-Reset clears the queued start and the request. A power-up order in the interface, the integration notes and the test program: the TAP is reset before ``rst_n`` is released, at power-up and on leaving scan test. A TAP that is never reset cannot be made safe by its RTL alone, because its power-up state can issue a request after ``rst_n`` has ended.
+     - bench ``+test=resets +part=tap``: 16 power-ups from random TAP activity with a start requested while ``rst_n`` and ``apb_presetn`` are asserted, the TAP reset by ``jtag_trst_n`` or five TMS-high cycles before the release, ``jtag_tck`` running or stopped
+     - passes on revision 1.2; failed on a first form of the mend that cleared the flops only at an edge taken in Test-Logic-Reset (five TMS ones, ``jtag_tck`` stopped)
 
 
 Review of revision 1.1

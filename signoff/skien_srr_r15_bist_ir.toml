@@ -57,8 +57,8 @@ mode = "bist"
 # grade's period and must still print these bounds after a change to the bench or the engine. The
 # bench runs clk at the design file's 1.176 ns unless told otherwise, and the first +period_ns is read.
 workload = "test=bist_apb +period_ns=1.052"
-from_ns = 4023
-to_ns = 9679
+from_ns = 4021
+to_ns = 9677
 
 # Each macro counts at the greater of its Liberty power and the specification's 2.5 mW at full rate
 # at 850 MHz, 2.79 mW at 950 MHz. Liberty gave each single-port macro 2.45 to 2.48 mW in the march of

@@ -11,7 +11,29 @@
  //   cases     punt_storm_during_reissue, fill_beat_during_punt_stall, command_after_last_fill_beat,
  //             hold_edge_between_windows,
  //             a firmware that takes every punt at once against a stream of misses and reissues,
-@@ -203,18 +205,27 @@
+@@ -171,9 +173,13 @@
+   longint apb_cycle;
+   longint tck_cycle;
+ 
++  // the phases are drawn from the seed in the main block, so the generators wait for them
++  bit phases_set;
++
+   // each generator samples just previous its rising edge and drives at its falling edge
+   initial begin
+     clk = 1'b0;
++    wait (phases_set);
+     #(clk_phase_ns);
+     forever begin
+       #(period_ns / 2.0 - sample_lead_ns);
+@@ -190,6 +196,7 @@
+ 
+   initial begin
+     apb_pclk = 1'b0;
++    wait (phases_set);
+     #(apb_phase_ns);
+     forever begin
+       #(apb_period_ns / 2.0 - sample_lead_ns);
+@@ -203,18 +210,28 @@
      end
    end
  
@@ -21,6 +43,7 @@
    initial begin
      jtag_tck = 1'b0;
 +    tck_stopped = 1'b0;
++    wait (phases_set);
      #(tck_phase_ns);
      forever begin
        #(tck_period_ns / 2.0 - sample_lead_ns);
@@ -46,7 +69,17 @@
      end
    end
  
-@@ -2585,6 +2596,223 @@
+@@ -564,7 +581,8 @@
+         end
+         else begin
+           completion_delay(cycle - subcpl_issued);
+-          if (!core_in_reset && !model.subread_completion(subcpl_data[5:0], subcpl_data[SUBCPL_ERROR_BIT])) begin
++          // subcpl_ready stays high until rst_n takes effect, so a completion taken in those cycles still counts
++          if (!model.subread_completion(subcpl_data[5:0], subcpl_data[SUBCPL_ERROR_BIT])) begin
+             fail($sformatf("backend completion %08h names no outstanding sub-read", subcpl_data));
+           end
+         end
+@@ -2585,6 +2603,223 @@
      check_cut_start($sformatf("TAP BIST start cut by %s at %0d", core ? "rst_n" : "jtag_trst_n", offset), 1'b1);
    endtask
  
@@ -270,7 +303,7 @@
    task automatic run_resets();
      string part;
      int offsets[14];
-@@ -2706,6 +2934,13 @@
+@@ -2706,6 +2941,13 @@
        foreach (offsets[number]) begin
          tap_start_across_reset(offsets[number], 1'b1);
        end
@@ -284,3 +317,11 @@
        tap_start_bist(MASK_CONTEXT, previous);
        tap_wait_bist(tap_update_cycle, cycles, state);
        check_bist_result(state, bist_expected(MASK_CONTEXT, 1'b1, 1'b0), "TAP start after the cut starts");
+@@ -3240,6 +3482,7 @@
+     while (edges_meet()) begin
+       apb_phase_ns += 0.001;
+     end
++    phases_set = 1'b1;
+     model = new();
+     backend_errors.apb_reset_min_ns = APB_RESET_CYCLES * apb_period_ns;
+     cycle = 0;
