@@ -190,7 +190,7 @@ The pin positions, budgets, bump map, chain data and BIST cycle counts do not re
 Hand-off views
 --------------
 
-``make views`` builds every view of release 1.3, the 950 MHz grade, from a clean checkout into ``build/views/``, with the grade's constraints of ``constraints/g950``. Release 1.3 is not released, and its views have not been built. ``make views12`` builds those of release 1.2 into ``build/views12/``, ``make views11`` those of release 1.1 into ``build/views11/`` and ``make views10`` those of release 1.0 into ``build/views10/``, each with the constraints of ``constraints/`` (checked by ``make views12-check``, ``make views11-check`` and ``make views10-check``). Each file is named after the top, ``skien_srr``, with the corner or mode added where there is one. The outline, pins and keep-out above are read from the abstract of run 08, and release 1.1 keeps them. The views of run 08 were built from its final database by the same rules (then ``make views-only``, which built 1.0's), and the ``make views-check`` figures below are theirs.
+``make views`` builds every view of release 1.5, revision 1.2 at the 950 MHz grade, from a clean checkout into ``build/views/``, with the grade's constraints of ``constraints/g950``. ``make views13`` builds those of release 1.3 into ``build/views13/`` with the same constraints. ``make views12`` builds those of release 1.2 into ``build/views12/``, ``make views11`` those of release 1.1 into ``build/views11/`` and ``make views10`` those of release 1.0 into ``build/views10/``, each with the constraints of ``constraints/`` (checked by ``make views12-check``, ``make views11-check`` and ``make views10-check``). Each file is named after the top, ``skien_srr``, with the corner or mode added where there is one. The outline, pins and keep-out above are read from the abstract of run 08, and release 1.1 keeps them. The views of run 08 were built from its final database by the same rules (then ``make views-only``, which built 1.0's), and the ``make views-check`` figures below are theirs.
 
 .. list-table::
    :header-rows: 1
@@ -255,9 +255,9 @@ Revision 1.1 is a functional ECO on the layout of release 1.0 (run 09). The outl
      - 512 to 518 flops, 8,212 in all, chains 3, 4 and 15 longer
    * - chain file
      - ``skien_srr_chains.txt`` of the 1.0 views
-     - ``skien_srr_chains.txt`` of the 1.1 views (``make views``)
+     - ``skien_srr_chains.txt`` of the 1.1 views (``make views11``)
 
-Firmware that enables bit 3 must follow the rules of the backend error interrupt in the interface, in particular the windows around each reset in which an event may be lost. The 1.1 views are built by ``make views11`` into ``build/views11/`` and checked by ``make views11-check``; release 1.0's are built by ``make views10`` into ``build/views10/``, release 1.2's by ``make views12`` into ``build/views12/`` and release 1.3's by ``make views`` into ``build/views/``. The sets must not be mixed.
+Firmware that enables bit 3 must follow the rules of the backend error interrupt in the interface, in particular the windows around each reset in which an event may be lost. The 1.1 views are built by ``make views11`` into ``build/views11/`` and checked by ``make views11-check``; release 1.0's are built by ``make views10`` into ``build/views10/``, release 1.2's by ``make views12`` into ``build/views12/``, release 1.3's by ``make views13`` into ``build/views13/`` and release 1.5's by ``make views`` into ``build/views/``. The sets must not be mixed.
 
 Hold at FF keeps the margin of release 1.0 (6.4 ps by sign-off). A block's hold in flat chip timing has read 4 to 6 ps worse than alone on this kit, and the ECO takes none of that margin, so the chip top must still time the block flat with this margin in view.
 

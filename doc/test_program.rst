@@ -3,7 +3,7 @@ Skien-SRR test program
 
 Skien-SRR is tested in two parts. The logic is tested by full scan through 16 chains. The ten SRAM macros are tested by a built-in March C- engine, which is started and read through the IEEE 1149.1 test access port (TAP) or through the APB register file. Both paths reach the same engine, so a run started on one side can be read on the other.
 
-``make views12`` (release 1.2), ``make views11`` (release 1.1) and ``make views10`` (release 1.0) deliver two files for the test program with each netlist, and ``make views`` does so for release 1.3. ``skien_srr_test.txt`` is this document followed by the Registers, BIST, Test access port, Scan and Resets sections of the Skien-SRR interface, as ``flow/views_test.tcl`` assembles it. ``skien_srr_chains.txt`` is the chain order that ``flow/stitch.tcl`` writes for the stitched database. Figures that depend on the layout are given here for run 08, and for any other run they are read from the chain file delivered with it.
+``make views13`` (release 1.3), ``make views12`` (release 1.2), ``make views11`` (release 1.1) and ``make views10`` (release 1.0) deliver two files for the test program with each netlist, and ``make views`` does so for release 1.5. ``skien_srr_test.txt`` is this document followed by the Registers, BIST, Test access port, Scan and Resets sections of the Skien-SRR interface, as ``flow/views_test.tcl`` assembles it. ``skien_srr_chains.txt`` is the chain order that ``flow/stitch.tcl`` writes for the stitched database. Figures that depend on the layout are given here for run 08, and for any other run they are read from the chain file delivered with it.
 
 Power-up and reset
 ------------------
