@@ -1,7 +1,7 @@
 Skien-SRR releases
 ==================
 
-Every release of Skien-SRR uses one floorplan, pin map, power grid and bump map, those of release 1.0. Release 1.0 is the frozen RTL implemented from synthesis to GDS. Release 1.1 is revision 1.1 of the design, made as a functional ECO on the routed layout of release 1.0. Release 1.2 is revision 1.1 implemented again from placement on, for hold margin at FF. Release 1.3 is the 950 MHz speed grade of revision 1.1, implemented again from synthesis on the same floorplan, pins, power grid and bump map.
+Every release of Skien-SRR uses one floorplan, pin map, power grid and bump map, those of release 1.0. Release 1.0 is the frozen RTL implemented from synthesis to GDS. Release 1.1 is revision 1.1 of the design, made as a functional ECO on the routed layout of release 1.0. Release 1.2 is revision 1.1 implemented again from placement on, for hold margin at FF. Release 1.3 is the 950 MHz speed grade of revision 1.1, implemented again from synthesis on the same floorplan, pins, power grid and bump map. Release 1.4, a base of the grade for metal-only ECOs, was set aside before it was finished and is not released. Release 1.5 is revision 1.2, which mends the BIST start crossing of the TAP, at the 950 MHz grade, implemented by release 1.3's flow from synthesis on.
 
 .. list-table::
    :header-rows: 1
@@ -487,4 +487,4 @@ Release 1.4 (not released)
 
 Release 1.4 is to be release 1.3 implemented again from placement on as a base for metal-only ECOs, pin-compatible with it: 64 clusters of spare cells in sites reserved at placement and created after the restitch (``flow/r14_spares.tcl``, ``doc/skien_srr_spares.txt``), the multiplexer block of ``u_splitter`` spread at global placement (``flow/r14_mux.tcl``), the six capture clocks of the carry chain planned late at placement and built by the tree, far leaves and clock gates given copies of their drivers at the tree (``flow/r14_tree.tcl``), a flow-only transition bound of 300 ps (``constraints/g950/r14_flow.sdc``), and an ECO whose held-net route must converge with no route of every net (``flow/r14_eco_route.sh``). Its flow is ``mk/r14.mk``, its configuration ``signoff/skien_srr_r14.toml`` (setup at SS at least +15 ps, hold at FF at least +12 ps, 54.0 mW, clock slew 55 ps), and ``make signoff-1.4`` is to build and sign it off with release 1.3's own checks, the slew check at 300 ps and the spare check.
 
-Run 14 (``runs/r14_eco_base.rst``) met the placement gate (+12.9 ps at SS on global-route parasitics, SLVT 4.33%), held every clock pin to 29.7 ps at TT at the tree, and kept the spares and chains intact through the ECO's repair, but its held-net route left three markers in each of two attempts, at the keep-out's south edge, at a macro edge and on one select net among the spread multiplexer cells, and its hold buffers (3,941 by global route) exceed release 1.3's 3,855. It has no final database, so release 1.4 has not been signed off, and ``make signoff`` builds release 1.3.
+Run 14 (``runs/r14_eco_base.rst``) met the placement gate (+12.9 ps at SS on global-route parasitics, SLVT 4.33%), held every clock pin to 29.7 ps at TT at the tree, and kept the spares and chains intact through the ECO's repair, but its held-net route left three markers in each of two attempts, at the keep-out's south edge, at a macro edge and on one select net among the spread multiplexer cells, and its hold buffers (3,941 by global route) exceed release 1.3's 3,855. It has no final database and has not been signed off. Its work was set aside for the mend of revision 1.2, and its flow stays in the tree, outside ``make signoff`` and CI, and still builds at the head (``make r14-gds``, covered by ``make digests-check``).

@@ -2,33 +2,24 @@
 
 Skien-SRR is the snapshot-chain read resolver of a block-storage DPU. It takes 128-bit read commands for virtual disks built as chains of up to eight snapshot layers, looks up each command's 256 KiB window in an on-chip table, picks for every 4 KiB sector the newest layer that holds it, and sends each run of equal owner to the storage backend as a sub-read with its physical address. Read completions leave in command order, and misses are punted to firmware, which refills the table. The block is one flat level in ASAP7 at 850 MHz, with ten SRAM macros, full scan, BIST and an IEEE 1149.1 TAP.
 
-Release 1.4, an ECO-ready base of the 950 MHz grade with 64 clusters of spare cells and a multiplexer block that the held-net route can route, is being built and is not released. Its run 14 ([runs/r14_eco_base.rst](runs/r14_eco_base.rst)) stops at the ECO: the held-net route left three markers in each of two attempts (at the keep-out's south edge, at a macro edge, and one on a select net among the spread multiplexer cells), and a third of the same kind, run as a study, left nine among those cells, so the block's fix is not yet sufficient, and its hold buffers (3,941 by global route) exceed release 1.3's 3,855. It has no final database, no sign-off run and no clean-checkout build, so `make signoff` still builds release 1.3.
-
-| Release 1.4 target | Goal | Run 14 |
-|---|---|---|
-| placement gate, setup at SS on global-route parasitics | at least +10 ps, SLVT at most 20% | +12.9 ps, 4.33% |
-| spare cells | 64 clusters, 832 cells as listed, on no chain or tree | pass on the ECO's repaired database (`make check-spares`), chains pass with them |
-| multiplexer block, pins per um2 near its cells | below release 1.3's 14.56 | 12.41 (90th percentile 15.52 against 15.88) |
-| clock slew at TT at the tree, placement estimate | 40 ps there, 55 ps routed | 29.7 ps (release 1.3: 47.9 ps) |
-| held-net route of the ECO | converges in its first attempt, no route of every net | 3 markers after each of two attempts, 9 after a third (study) |
-| hold buffers | at most 3,855, estimate 3,100 to 3,700 | 3,941 by global route, 89 more in the ECO |
-| setup, hold, power, slew, IR, views, probe | as `signoff/skien_srr_r14.toml` and the own checks | not reached |
+Release 1.5 is revision 1.2 at the 950 MHz grade. Revision 1.2 mends the BIST start crossing of the TAP: a start that was served is never served again after `rst_n`, and the edge that enters Test-Logic-Reset clears a start that the `clk` side has not taken, so the power-up order that the interface now gives (the TAP reset before `rst_n` is released) leaves no start behind. Release 1.5 is implemented by release 1.3's flow from synthesis on (run 15, [runs/r15_tap_start.rst](runs/r15_tap_start.rst)). It is being built and is not yet signed off, so `make signoff` still builds release 1.3.
 
 ![routed layout of release 1.3](runs/skien_srr_r13_routed.png)
 
-Release 1.3, the 950 MHz grade of revision 1.1, is the newest signed-off release. The picture is its routed layout (run 13, 241.38 x 160.92 um): the macro row along the north edge, the keep-out at the north-east corner and the context memory below it. On run 13's final database it has setup +12.1 ps at SS and hold +12.5 ps at FF in every mode, 50.75 mW at the workload (an estimate, on typical-only SRAM views), clock slew 58.3 ps at TT, slew 319.9 ps at SS, IR drop 1.42%, 3,855 hold buffers and utilization 54.42%, with DRC, LVS and routing clean ([runs/r13_speed_grade.rst](runs/r13_speed_grade.rst)).
+Release 1.3, the 950 MHz grade of revision 1.1, is the newest signed-off release. The picture is its routed layout (run 13, 241.38 x 160.92 um): the macro row along the north edge, the keep-out at the north-east corner and the context memory below it. On run 13's final database it has setup +12.1 ps at SS and hold +12.5 ps at FF in every mode, 50.75 mW at the workload (an estimate, on typical-only SRAM views), clock slew 58.3 ps at TT, slew 319.9 ps at SS, IR drop 1.42%, 3,855 hold buffers and utilization 54.42%, with DRC, LVS and routing clean ([runs/r13_speed_grade.rst](runs/r13_speed_grade.rst)). Revision 1.1, which releases 1.1 to 1.3 carry, has the TAP start fault that revision 1.2 mends.
 
 ## Status
 
 | Release | Commit | Database | State |
 |---|---|---|---|
-| 1.4 | not released | run 14, stopped at the ECO's held-net route | being built by `make r14-gds`; `make signoff-1.4` not passed |
+| 1.5 | not released | run 15 | revision 1.2; being built by `make signoff-1.5` |
+| 1.4 | not released | run 14, stopped at the ECO's held-net route | set aside; its flow stays in the tree (`make r14-gds`), outside `make signoff` and CI |
 | 1.3 | 851d707 | run 13, flow of commit 82f997b | signed off, built by `make signoff` and `make signoff-1.3` |
 | 1.2 | a149021 | run 11, flow of commit e1f89aa | signed off, built by `make signoff-1.2` |
 | 1.1 | d4a2fc3 | run 09, a functional ECO on run 08's database | signed off, built by `make signoff-1.1` |
 | 1.0 | 5672b22 | run 08 | signed off, built by `make signoff-1.1` |
 
-A release is signed off only when `signoff run` with `--release` on its configuration gives SIGNOFF PASS and every own check of the release passes on the same database. The own checks are the project's scripts for the targets that the command does not measure. A miss stands in `signoff/pending` with its figure until it is closed. Releases 1.0 to 1.3 have none, and release 1.4 has no sign-off run yet.
+A release is signed off only when `signoff run` with `--release` on its configuration gives SIGNOFF PASS and every own check of the release passes on the same database. The own checks are the project's scripts for the targets that the command does not measure. A miss stands in `signoff/pending` with its figure until it is closed. Releases 1.0 to 1.3 have none, and releases 1.4 and 1.5 have no sign-off run yet.
 
 Release 1.3 is revision 1.1 at a `clk` period of 1.052 ns, pin-compatible with release 1.2. `make signoff-1.3` gave SIGNOFF PASS with `--release` on run 13's database with every own check passing, and a clean checkout rebuilt it byte for byte and passed again.
 
@@ -38,10 +29,11 @@ Release 1.2 is revision 1.1 implemented again from placement on, for hold margin
 
 - Hold at FF has 6.4 ps of margin in releases 1.0 and 1.1 (run 08: 6.42 ps, run 09: 6.39 ps), 13.6 ps in release 1.2 and 12.5 ps in release 1.3. A block's hold in flat chip timing has read 4 to 6 ps worse than alone on this kit ('signoff help closing'), so a chip top must time the block flat and keep this margin in view ([integration notes](doc/integration.rst)).
 - Release 1.3 stands close to three limits: hold at FF 0.5 ps over its goal (the two worst endpoints have no slower flavour left), clock slew at TT 58.3 ps against 60 ps, and slew at SS 319.9 ps against 320 ps on a placement buffer's long net.
-- The held-net route does not converge in the multiplexer block of `u_splitter` in releases 1.1 to 1.3: release 1.2 falls back to the route of every net (about two hours of each build), and release 1.3 routes every net from its repaired database at once (about an hour). Release 1.4's spread block took every marker out of it, but its route still leaves three at the keep-out's edge and the macro edges.
-- The grade's carry chain from `u_resolver.owner_boundary` to `u_splitter.record_runs` and `r5_remaining` (30 SLVT cells) cannot meet 1.052 ns with its cells and wire alone; its six capture registers are clocked one buffer late (by the ECO in release 1.3, by the tree in release 1.4).
+- The held-net route does not converge in the multiplexer block of `u_splitter` in releases 1.1 to 1.3: release 1.2 falls back to the route of every net (about two hours of each build), and releases 1.3 and 1.5 route every net from their repaired databases at once (about an hour). Release 1.4's spread block took every marker out of it, but its route still left three at the keep-out's edge and the macro edges.
+- The locked bench of revision 1.1, which releases 1.1 to 1.3 sign off with, fails `+test=resets` for seeds 3, 9, 10, 12, 14 and 18 of 1 to 20: it does not credit a sub-read completion taken as `rst_n` falls, though the design takes it as the interface allows. Revision 1.2's bench patch mends this and applies the clock phases that each seed draws, which the locked bench never applied.
+- The grade's carry chain from `u_resolver.owner_boundary` to `u_splitter.record_runs` and `r5_remaining` (30 SLVT cells) cannot meet 1.052 ns with its cells and wire alone; its capture registers are clocked one buffer late (by the ECO in releases 1.3 and 1.5, by the tree in release 1.4).
 - The timing models leave the 5% derates out of their arcs, so the chip top should time the block's port paths flat ([integration notes](doc/integration.rst)).
-- Four drawn mutants survive, and none of them shows at the ports as the interface specifies them ([doc/releases.rst](doc/releases.rst), release 1.0).
+- Four drawn mutants survive, the same four on revisions 1.0 to 1.2, and none of them shows at the ports as the interface specifies them ([doc/releases.rst](doc/releases.rst), release 1.0).
 - The macro Liberty views are typical-only and are read for both corners, so every figure at the macro pins, and the macro power (2.5 mW each by the requirements), are estimates.
 
 ## Running
@@ -50,15 +42,16 @@ The tools needed are the `signoff` command (the project's sign-off), OpenROAD-fl
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `make digests-check`, the function checks of `signoff run` on the 1.1 sources (6 threads) beside release 1.4's flow through its SLVT-first repair (8 threads), `signoff run --early` on that database and the floorplan and scan checker; 5 passed in about 23 minutes from a fresh clone of 948d986 with an empty HOME (`bash .ci/run`), beside a detailed route |
+| `make ci` | the test command: `make digests-check`, the function checks of `signoff run` on the 1.2 sources (6 threads) beside release 1.5's flow through its SLVT-first repair (8 threads), `signoff run --early` on that database and the floorplan and scan checker (`bash .ci/run` installs what it needs and runs it with an empty HOME) |
 | `make signoff` | the newest signed-off release, today `make signoff-1.3` (3 h 44 min at 8 threads from an empty build folder) |
-| `make signoff-1.4`, `-1.3`, `-1.2`, `-1.1` | each release to GDS, its sign-off with `--release` and its own checks (`-1.1` builds 1.0 and 1.1; `-1.4` has not passed) |
+| `make signoff-1.5`, `-1.4`, `-1.3`, `-1.2`, `-1.1` | each release to GDS, its sign-off with `--release` and its own checks (`-1.1` builds 1.0 and 1.1; `-1.4` has not passed) |
+| `make r15-gds`, `make rev12-src`, `make rate-study` | release 1.5's stages (`mk/r15.mk`, release 1.3's rules on revision 1.2), revision 1.2's sources in `build/rev12/src`, and the command rate against the backend's completion delay |
 | `make r14-gds`, `make r14-probe` | release 1.4's stages (`mk/r14.mk`), and the routability probe on its final database |
 | `make mux-block-figures`, `make r14-pictures` | the multiplexer block's figures of releases 1.3 and 1.4, and the pictures in `runs/` |
-| `make views`, `make views-check` | release 1.4's hand-off views in `build/views/` (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC per mode, chain file) and their four checks; `views13`, `views12`, `views11` and `views10` for the earlier releases |
+| `make views`, `make views-check` | release 1.5's hand-off views in `build/views/` (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC per mode, chain file) and their four checks; `views14`, `views13`, `views12`, `views11` and `views10` for the others |
 | `make digests-check`, `make digests` | every stage's input digests and settings against `flow/stage_digests.txt` (78 stages, 4 tools), and the file written anew |
 | `make scan-sim`, `make xcheck`, `make checks` | own checks on a final netlist and database |
-| `make interface-check`, `make interface13-check` | release 1.4's LEF and SDCs against release 1.3's recorded interface, and release 1.3's against release 1.2's |
+| `make interface-check`, `make interface13-check` | release 1.5's LEF and SDCs against release 1.3's recorded interface, and release 1.3's against release 1.2's |
 | `make model` | both Murphi models (outside CI) |
 | `tests/unit/run.sh`, `run_core.sh`, `run_splitter.sh` | unit testbenches |
 
@@ -82,9 +75,9 @@ The other folders:
 | Folder | Contents |
 |---|---|
 | `rtl/`, `tb/` | SystemVerilog of the block, one module per file, top `skien_srr`, frozen from commit 4c03b01, and the top-level testbench and reference model |
-| `eco/` | revision 1.1: the patches of the RTL, the testbench and the unit tests, its design description and the list of changed registers |
+| `eco/` | revision 1.1: the patches of the RTL, the testbench and the unit tests, its design description and the list of changed registers; `eco/rev12/` revision 1.2's patches of the RTL and the testbench on top of them, and its design description |
 | `model/` | simulation models of the three macro types, Murphi protocol models |
-| `tests/unit/`, `tests/scan/` | unit testbenches, and the scan shift and four-state reset simulations of the final netlist |
+| `tests/unit/`, `tests/scan/`, `tests/study/` | unit testbenches, the scan shift and four-state reset simulations of the final netlist, and the bench of the command-rate study |
 | `constraints/` | SDC for the modes `func`, `shift`, `capture`, `bist`, for the flow and for the timing views |
 | `flow/`, `mk/` | synthesis settings and the Tcl stages (floorplan, pins, power grid, scan swap, placement, scan stitching, clock tree, repair, routing, ECO, fill, views), and the make rules of each release |
 | `scripts/` | the project's own checks, the floorplan and scan checker, the picture scripts |
