@@ -7,11 +7,12 @@ R15_PD := $(R15)/pd
 R15_AS_R13 = --no-print-directory R13=$(R15) R13_JSON=$(REV12_JSON) R13_SOURCES=rev12-src THREADS=$(THREADS)
 R15_STAGES := synth floorplan pins pdn scan place stitch slvt tree restitch cts grt route eco-swap eco-skew \
   eco-repair eco-route eco hold-eco final leakage gds
-R15_AFTER_SWAP := eco-skew eco-repair eco-route eco hold-eco final leakage gds
+R15_AFTER_SWAP := eco-skew eco-repair
+R15_AFTER_ROUTE := eco hold-eco final leakage gds
 
 .PHONY: $(addprefix r15-,$(R15_STAGES))
 
-$(addprefix r15-,$(filter-out $(R15_AFTER_SWAP) eco-swap,$(R15_STAGES))): r15-%:
+$(addprefix r15-,$(filter-out $(R15_AFTER_SWAP) $(R15_AFTER_ROUTE) eco-swap eco-route,$(R15_STAGES))): r15-%:
 	@$(MAKE) $(R15_AS_R13) r13-$*
 
 # The ECO's threshold swaps, as release 1.3's r13-eco-swap but for one step: on run 15's routed database
@@ -36,3 +37,36 @@ r15-eco-swap: r15-route
 
 $(addprefix r15-,$(R15_AFTER_SWAP)): r15-%: r15-eco-swap
 	@$(MAKE) $(R15_AS_R13) -o r13-eco-swap r13-$*
+
+# The route of every net, release 1.3's r13-eco-route with its script, inputs and report, but a result
+# that leaves router markers on a routed design is kept for the mend below. On run 15 it left one
+# (M5 spacing of net7809 to the keep-out's obstruction at x 230.2, y 135.9 um, the keep-out's south
+# edge, where run 14's held-net route left two).
+.PHONY: r15-eco-route-all r15-eco-mend
+r15-eco-route-all: r15-eco-repair
+	$(call stage_run,$(R15_PD)/5_3_eco_route_all.odb,$(FLOW_SETUP) flow/r12_eco_fallback.tcl $(R15_PD)/5_3_eco_repair.odb \
+	  $(R15_PD)/5_3_eco_nets.txt $(call sdc_inputs,$(R13_SDC)),\
+	  rm -f $(R15_PD)/5_3_eco_route_all_rejected.odb && \
+	  { ECO_ROUTE_IN=$(R15_PD)/5_3_eco_repair.odb ECO_ROUTE_NETS=$(R15_PD)/5_3_eco_nets.txt \
+	      ECO_ROUTE_OUT=$(R15_PD)/5_3_eco_route_all.odb ECO_ROUTE_REPORT=$(R15_PD)/reports/5_3_eco_route_all.txt \
+	      $(R15_OPENROAD) -log $(R15_PD)/logs/5_3_eco_route_all.log flow/r12_eco_fallback.tcl || \
+	    { test -f $(R15_PD)/5_3_eco_route_all_rejected.odb && \
+	      grep -q '^design routed *yes' $(R15_PD)/reports/5_3_eco_route_all.txt && \
+	      mv $(R15_PD)/5_3_eco_route_all_rejected.odb $(R15_PD)/5_3_eco_route_all.odb; }; })
+
+# Markers left by the route of every net: the nets that they name are routed again with every other
+# wire held (release 1.2's held-net route, flow/r12_eco_route.tcl), then the nets in and within 3 um of
+# what an attempt leaves, at most R15_MEND_ATTEMPTS times (flow/r15_eco_mend.sh, table
+# reports/5_3_eco_mend.txt). With no marker the database passes unchanged.
+R15_MEND_ATTEMPTS ?= 3
+
+r15-eco-mend: r15-eco-route-all
+	$(call stage_run,$(R15_PD)/5_3_eco_routed.odb,$(FLOW_SETUP) flow/r12_eco_route.tcl flow/r15_eco_mend.sh \
+	  $(R15_PD)/5_3_eco_route_all.odb $(call sdc_inputs,$(R13_SDC)),\
+	  R15_PD=$(R15_PD) THREADS=$(THREADS) FLOW_SDC=$(R13_SDC) ECO_MEND_ATTEMPTS=$(R15_MEND_ATTEMPTS) flow/r15_eco_mend.sh,\
+	  $(R15_MEND_ATTEMPTS))
+
+r15-eco-route: r15-eco-mend
+
+$(addprefix r15-,$(R15_AFTER_ROUTE)): r15-%: r15-eco-mend
+	@$(MAKE) $(R15_AS_R13) -o r13-eco-swap -o r13-eco-route r13-$*
