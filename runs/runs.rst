@@ -292,5 +292,29 @@ Runs
      - 3 router markers
      - 19,974
      - r14_eco_base.rst
+   * - 15a
+     - 01a1309
+     - 11
+     - release 1.5, revision 1.2 in its first form (Test-Logic-Reset clearing the start one edge late) by release 1.3's flow; stopped in detailed routing when the bench found that form short
+     - -36.1 (global route)
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
+     - r15_tap_start.rst
+   * - 15
+     - 1f736aa, ECO stages of 60ff491
+     - 11
+     - release 1.5: revision 1.2 by release 1.3's flow, ECO swaps without a size-up, route of every net with its one marker mended by a held-net route; final and leakage stages
+     - +13.1 (flow's extraction)
+     - 0
+     - +13.2 (flow's extraction)
+     - 3,569
+     - 0
+     - sign-off running
+     - 19,910
+     - r15_tap_start.rst
 
 Hold buffers are those that repair inserts right after the tree, a measure of the tree's balance. Setup slack is at SS and hold at FF, with ideal clocks up to run 03, the built tree from run 04, and sign-off's extraction over all modes and corners in run 05 (its worst hold is shift at SS), 5% derates, 10% on the macros and the specification's uncertainties. Area is cell and macro area, from the placed cells without taps, fill and decap in run 05. Run 01b was made from the RTL of commit 34d49f4 with ``SLOTS`` set to 11 in a copy of the package.
