@@ -41,7 +41,7 @@ Run 15 is release 1.3's flow on the new netlist, stage for stage, with two chang
      - +6.1 ps, 4.46%
    * - hold buffers after the tree
      - 3,569
-     - 3,855 (final count)
+     - 3,392
    * - global route, setup at SS and hold at FF
      - -8.9 ps (``u_splitter.r5_last``), +12.1 ps
      - -12.7 ps

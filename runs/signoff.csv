@@ -79,3 +79,23 @@ skien_srr_r12,setup_slack_ns,0.012077
 skien_srr_r12,synth_cells,50052
 skien_srr_r12,timed_endpoints,73264
 skien_srr_r12,wire_length_um,508705
+skien_srr_r15,bench_bist_cycles,5451
+skien_srr_r15,bench_command_rate,1
+skien_srr_r15,bench_first_subread_cycles,7
+skien_srr_r15,bench_split_subread_rate,1
+skien_srr_r15,bench_subread_rate,1
+skien_srr_r15,bench_workload_from_ns,1406.8
+skien_srr_r15,bench_workload_to_ns,4934.8
+skien_srr_r15,cell_area_um2,7973.86
+skien_srr_r15,core_area_um2,37123.6
+skien_srr_r15,die_area_um2,38842.9
+skien_srr_r15,excepted_endpoints,6822
+skien_srr_r15,exceptions,24
+skien_srr_r15,hold_slack_ns,0.013179
+skien_srr_r15,max_delays_ns,51.052
+skien_srr_r15,period_ns,1.052
+skien_srr_r15,power_mw,50.8219
+skien_srr_r15,setup_slack_ns,0.013071
+skien_srr_r15,synth_cells,51371
+skien_srr_r15,timed_endpoints,74360
+skien_srr_r15,wire_length_um,575898
