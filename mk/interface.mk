@@ -14,7 +14,7 @@ INTERFACE_VIEWS ?= $(VIEWS_DIR)
 
 # Release 1.3's interface is kept the same way in INTERFACE13_REFERENCE, written from its views by
 # interface13-reference. Release 1.5 keeps the grade's SDCs, floorplan and pins, so its views must
-# equal that record with no listed difference. The reference pins, which its own placement and tree
+# equal that record with no listed difference but one instance that revision 1.2 renames. The reference pins, which its own placement and tree
 # pick, are masked in the SDCs and shown but not compared.
 INTERFACE13_REFERENCE ?= tests/cases/r13_interface.txt
 
@@ -27,9 +27,12 @@ interface13-reference:
 	@$(MAKE) --no-print-directory interface-reference INTERFACE_VIEWS11=$(INTERFACE_VIEWS13) \
 	  INTERFACE_REFERENCE=$(INTERFACE13_REFERENCE)
 
-# release 1.5 against release 1.3
+# release 1.5 against release 1.3, with the instance that revision 1.2 renames read under 1.3's name
+INTERFACE_RENAMES15 ?= tests/cases/r15_interface_renames.txt
+
 interface-check:
-	$(PYTHON_EXE) scripts/interface_reference.py check $(INTERFACE_VIEWS) skien_srr $(INTERFACE13_REFERENCE)
+	$(PYTHON_EXE) scripts/interface_reference.py check $(INTERFACE_VIEWS) skien_srr $(INTERFACE13_REFERENCE) \
+	  $(INTERFACE_RENAMES15)
 
 # release 1.3 against release 1.2
 interface13-check:
