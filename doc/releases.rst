@@ -36,6 +36,12 @@ Every release of Skien-SRR uses one floorplan, pin map, power grid and bump map,
      - run 13, flow of commit 82f997b
      - ``signoff/skien_srr_950.toml``
      - ``make signoff-1.3`` and ``make signoff``
+   * - 1.5
+     - not released
+     - 1.2
+     - run 15, release 1.3's flow with the stages of ``mk/r15.mk``
+     - ``signoff/skien_srr_r15.toml``
+     - ``make signoff-1.5``
 
 A release is signed off when ``signoff run`` with ``--release`` on its configuration gives SIGNOFF PASS on its database and every own check of the release passes on the same database. Releases 1.0, 1.1, 1.2 and 1.3 were signed off this way. A recording run (``--record``) first writes the release's figures to ``runs/signoff.csv``, and the release run compares its own figures with them. Until a release passes, each miss stands in ``signoff/pending`` with its figure. Releases 1.0 and 1.1 still build at the head, because ``make digests-check`` finds the inputs of their 21 stages and 3 tools equal to the committed digests.
 
@@ -488,3 +494,13 @@ Release 1.4 (not released)
 Release 1.4 is to be release 1.3 implemented again from placement on as a base for metal-only ECOs, pin-compatible with it: 64 clusters of spare cells in sites reserved at placement and created after the restitch (``flow/r14_spares.tcl``, ``doc/skien_srr_spares.txt``), the multiplexer block of ``u_splitter`` spread at global placement (``flow/r14_mux.tcl``), the six capture clocks of the carry chain planned late at placement and built by the tree, far leaves and clock gates given copies of their drivers at the tree (``flow/r14_tree.tcl``), a flow-only transition bound of 300 ps (``constraints/g950/r14_flow.sdc``), and an ECO whose held-net route must converge with no route of every net (``flow/r14_eco_route.sh``). Its flow is ``mk/r14.mk``, its configuration ``signoff/skien_srr_r14.toml`` (setup at SS at least +15 ps, hold at FF at least +12 ps, 54.0 mW, clock slew 55 ps), and ``make signoff-1.4`` is to build and sign it off with release 1.3's own checks, the slew check at 300 ps and the spare check.
 
 Run 14 (``runs/r14_eco_base.rst``) met the placement gate (+12.9 ps at SS on global-route parasitics, SLVT 4.33%), held every clock pin to 29.7 ps at TT at the tree, and kept the spares and chains intact through the ECO's repair, but its held-net route left three markers in each of two attempts, at the keep-out's south edge, at a macro edge and on one select net among the spread multiplexer cells, and its hold buffers (3,941 by global route) exceed release 1.3's 3,855. It has no final database and has not been signed off. Its work was set aside for the mend of revision 1.2, and its flow stays in the tree, outside ``make signoff`` and CI, and still builds at the head (``make r14-gds``, covered by ``make digests-check``).
+
+Release 1.5
+-----------
+
+Release 1.5 is revision 1.2 at the 950 MHz grade, pin-compatible with release 1.3. Revision 1.2 is revision 1.1 with the BIST start crossing of the TAP mended (``eco/rev12/rtl.patch``): in reset the ``clk`` side's acknowledge keeps ``acknowledge & request_clk``, so a start that was served is never served again, and the edge that enters Test-Logic-Reset clears the queued start and the request. The interface's ``rst_n`` row gives the outcome of a reset that meets a start, and the interface, the integration notes and the test program add a power-up order: the TAP is reset before ``rst_n`` is released, at power-up and on leaving scan test. ``ID`` and ``IDCODE`` keep revision 1.1's values. Its bench is revision 1.1's with ``eco/rev12/tb.patch``, which adds the TAP start cases to ``+test=resets +part=tap``, credits a sub-read completion taken as ``rst_n`` falls, and applies the clock phases that each seed draws. ``make rev12-src`` writes the sources to ``build/rev12/src``, and ``eco/rev12/design.json`` names them.
+
+The flow is release 1.3's from synthesis on (``mk/r15.mk``, build folder ``build/r15``) with its configuration ``signoff/skien_srr_r15.toml`` (release 1.3's limits and goals). Two ECO stages differ, each because release 1.3's stopped on run 15's database. ``r15-eco-swap`` drops a size-up that ``repair_timing -sequence vt_swap`` chose among its threshold swaps (``flow/r15_swap_vt.tcl``), and the route of every net keeps a result with router markers for ``r15-eco-mend``, which routes the nets in them again with every other wire held (``flow/r15_eco_mend.sh``). Run 15 is recorded in ``runs/r15_tap_start.rst``.
+
+``signoff run signoff/skien_srr_r15.toml --record`` gave SIGNOFF PASS with 28 passed on run 15's final database (``build/signoff/r15_record``): setup +13.1 ps at SS and hold +13.2 ps at FF in every mode, 50.82 mW at the workload (an estimate, on typical-only SRAM views), clock slew 46.7 ps at TT, mean ``clk`` latency 356.2 ps at SS, port registers within 22.9 ps of it, IR drop 1.42%, 0 router and DRC violations, LVS clean.
+
