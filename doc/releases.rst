@@ -504,3 +504,7 @@ The flow is release 1.3's from synthesis on (``mk/r15.mk``, build folder ``build
 
 ``signoff run signoff/skien_srr_r15.toml --record`` gave SIGNOFF PASS with 28 passed on run 15's final database (``build/signoff/r15_record``): setup +13.1 ps at SS and hold +13.2 ps at FF in every mode, 50.82 mW at the workload (an estimate, on typical-only SRAM views), clock slew 46.7 ps at TT, mean ``clk`` latency 356.2 ps at SS, port registers within 22.9 ps of it, IR drop 1.42%, 0 router and DRC violations, LVS clean.
 
+``make signoff-1.5`` then gave SIGNOFF PASS with ``--release`` on the same database, 29 passed (``build/signoff/r15``, ``record`` within its bars), and every own check passed (``release 1.5: signoff and own checks passed``): shift of all 16 chains, the four-state reset check, gate-level BIST through APB and the TAP on the final netlist, the BIST power window, utilization 54.39%, SLVT 3.85%, chains, macro clock pins, IR drop at 1.25 times (11.20 mV for the workload, 11.30 mV in BIST, 1.48 mV in shift, against 18.90 mV), mean ``clk`` latency within 4.3 ps of release 1.2's at each corner, and 4,261 hold buffers against release 1.1's 4,757. The hold buffers exceed release 1.3's 3,855 and the estimate of 3,050 that the check carries from release 1.3. The run used 8 threads with every stage current and took 45 minutes. ``make signoff`` now builds release 1.5.
+
+The hand-off views were built from run 15's final database by ``make views-only``. ``make interface-check`` finds the LEF and every mode's SDC equal to release 1.3's record, with one instance renamed by revision 1.2 and listed with its reason (``tests/cases/r15_interface_renames.txt``); without that list it failed on the shift SDC. ``make views-check`` (with run 15's recording run as the sign-off report) passed three of its four parts: the 12 timing sessions within 2 ps of sign-off, the shift of all 16 chains, and BIST through APB and the TAP. The model check failed on one port: the SS model's output setup at ``cmd_ready`` reads 3.2 ps above the flat netlist (24.98 against 21.76 ps), against its tolerance of 3 ps, the interpolation of the output's driver over the load that the check's own notes describe. The tolerance was left as it is, so a chip top should time that port flat. The release was not built from a clean checkout in this run.
+

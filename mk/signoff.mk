@@ -74,9 +74,9 @@ R15_CHECKS = ODB=$(R15_PD)/7_final.odb CHAIN_FILE=$(R15_PD)/skien_srr_r12_chains
 # signoff-1.1 builds releases 1.0 and 1.1 from a clean checkout: release 1.0 to GDS, the command on it, its BIST power and IR
 # run and the project's own checks; then release 1.1's ECO on 1.0's database and the same again.
 # Each part runs even when an earlier one fails, and make fails at the end if any did.
-# make signoff builds the head's release, 1.3, which gave SIGNOFF PASS with --release on run 13;
+# make signoff builds the head's release, 1.5, which gave SIGNOFF PASS with --release on run 15;
 # signoff-1.2 builds release 1.2, and signoff-1.1 releases 1.0 and 1.1.
-signoff: signoff-1.3
+signoff: signoff-1.5
 
 signoff-1.1:
 	@failed=""; \

@@ -2,24 +2,36 @@
 
 Skien-SRR is the snapshot-chain read resolver of a block-storage DPU. It takes 128-bit read commands for virtual disks built as chains of up to eight snapshot layers, looks up each command's 256 KiB window in an on-chip table, picks for every 4 KiB sector the newest layer that holds it, and sends each run of equal owner to the storage backend as a sub-read with its physical address. Read completions leave in command order, and misses are punted to firmware, which refills the table. The block is one flat level in ASAP7 at 850 MHz, with ten SRAM macros, full scan, BIST and an IEEE 1149.1 TAP.
 
-Release 1.5 is revision 1.2 at the 950 MHz grade. Revision 1.2 mends the BIST start crossing of the TAP: a start that was served is never served again after `rst_n`, and the edge that enters Test-Logic-Reset clears a start that the `clk` side has not taken, so the power-up order that the interface now gives (the TAP reset before `rst_n` is released) leaves no start behind. Release 1.5 is implemented by release 1.3's flow from synthesis on (run 15, [runs/r15_tap_start.rst](runs/r15_tap_start.rst)). It is being built and is not yet signed off, so `make signoff` still builds release 1.3.
+![routed layout of release 1.5](runs/skien_srr_r15_routed.png)
 
-![routed layout of release 1.3](runs/skien_srr_r13_routed.png)
+Release 1.5 is revision 1.2 at the 950 MHz grade (`clk` period 1.052 ns), pin-compatible with release 1.3, and the newest signed-off release. Revision 1.2 mends the BIST start crossing of the TAP: a start that was served is never served again after `rst_n`, and the edge that enters Test-Logic-Reset clears a start that the `clk` side has not taken, so the power-up order that the interface now gives (the TAP reset before `rst_n` is released) leaves no start behind. Release 1.5 is implemented by release 1.3's flow from synthesis on (run 15, [runs/r15_tap_start.rst](runs/r15_tap_start.rst)). The picture is its routed layout (241.38 x 160.92 um): the macro row along the north edge, the keep-out at the north-east corner and the context memory below it.
 
-Release 1.3, the 950 MHz grade of revision 1.1, is the newest signed-off release. The picture is its routed layout (run 13, 241.38 x 160.92 um): the macro row along the north edge, the keep-out at the north-east corner and the context memory below it. On run 13's final database it has setup +12.1 ps at SS and hold +12.5 ps at FF in every mode, 50.75 mW at the workload (an estimate, on typical-only SRAM views), clock slew 58.3 ps at TT, slew 319.9 ps at SS, IR drop 1.42%, 3,855 hold buffers and utilization 54.42%, with DRC, LVS and routing clean ([runs/r13_speed_grade.rst](runs/r13_speed_grade.rst)). Revision 1.1, which releases 1.1 to 1.3 carry, has the TAP start fault that revision 1.2 mends.
+| Target | Goal or limit | Release 1.5, run 15 |
+|---|---|---|
+| setup at SS, every mode | at least +10 ps | +13.1 ps |
+| hold at FF, every mode | at least +12 ps | +13.2 ps |
+| power at the workload | at most 54.0 mW | 50.82 mW (estimate, typical-only SRAM views) |
+| clock slew at TT | at most 60 ps | 46.7 ps |
+| IR drop at the workload | 2.4% (3% at 1.25 times) | 1.42% |
+| command and sub-read rate | at least 0.98 | 1.000 with completions within 54 cycles |
+| DRC, LVS, routing | clean | 0 violations, LVS clean |
+| TAP start against `rst_n` and the TAP's power-up | a start runs at most once, and never without a start | `+test=resets +part=tap` passes (fails on revision 1.1) |
+| own checks | as `make signoff-1.5` | all pass: utilization 54.39%, SLVT 3.85%, 16 chains, IR 11.30 mV of 18.90 at 1.25 times, latency within 4.3 ps of release 1.2's, 4,261 hold buffers (limit 4,757), scan shift, four-state reset, gate-level BIST |
+
+Figures are `make signoff-1.5` on run 15's final database (`signoff run signoff/skien_srr_r15.toml --release`: SIGNOFF PASS, 29 passed, and every own check passed; [doc/releases.rst](doc/releases.rst)). Releases 1.1 to 1.3 carry revision 1.1, whose TAP start fault revision 1.2 mends.
 
 ## Status
 
 | Release | Commit | Database | State |
 |---|---|---|---|
-| 1.5 | not released | run 15 | revision 1.2; being built by `make signoff-1.5` |
+| 1.5 | this commit's parent line, see doc/releases.rst | run 15, release 1.3's flow with `mk/r15.mk` | signed off, built by `make signoff` and `make signoff-1.5` |
 | 1.4 | not released | run 14, stopped at the ECO's held-net route | set aside; its flow stays in the tree (`make r14-gds`), outside `make signoff` and CI |
-| 1.3 | 851d707 | run 13, flow of commit 82f997b | signed off, built by `make signoff` and `make signoff-1.3` |
+| 1.3 | 851d707 | run 13, flow of commit 82f997b | signed off, built by `make signoff-1.3` |
 | 1.2 | a149021 | run 11, flow of commit e1f89aa | signed off, built by `make signoff-1.2` |
 | 1.1 | d4a2fc3 | run 09, a functional ECO on run 08's database | signed off, built by `make signoff-1.1` |
 | 1.0 | 5672b22 | run 08 | signed off, built by `make signoff-1.1` |
 
-A release is signed off only when `signoff run` with `--release` on its configuration gives SIGNOFF PASS and every own check of the release passes on the same database. The own checks are the project's scripts for the targets that the command does not measure. A miss stands in `signoff/pending` with its figure until it is closed. Releases 1.0 to 1.3 have none, and releases 1.4 and 1.5 have no sign-off run yet.
+A release is signed off only when `signoff run` with `--release` on its configuration gives SIGNOFF PASS and every own check of the release passes on the same database. The own checks are the project's scripts for the targets that the command does not measure. A miss stands in `signoff/pending` with its figure until it is closed. Releases 1.0, 1.1, 1.2, 1.3 and 1.5 have none, and release 1.4 has no sign-off run.
 
 Release 1.3 is revision 1.1 at a `clk` period of 1.052 ns, pin-compatible with release 1.2. `make signoff-1.3` gave SIGNOFF PASS with `--release` on run 13's database with every own check passing, and a clean checkout rebuilt it byte for byte and passed again.
 
@@ -28,6 +40,7 @@ Release 1.2 is revision 1.1 implemented again from placement on, for hold margin
 ## Known gaps
 
 - Hold at FF has 6.4 ps of margin in releases 1.0 and 1.1 (run 08: 6.42 ps, run 09: 6.39 ps), 13.6 ps in release 1.2 and 12.5 ps in release 1.3. A block's hold in flat chip timing has read 4 to 6 ps worse than alone on this kit ('signoff help closing'), so a chip top must time the block flat and keep this margin in view ([integration notes](doc/integration.rst)).
+- Release 1.5's hold buffers (4,261) are below release 1.1's 4,757 but above release 1.3's 3,855 and the estimate of 3,050, and `make views-check` on its views fails one of four parts: the SS model's output setup at `cmd_ready` reads 3.2 ps above the flat netlist, against a tolerance of 3 ps, so the chip top should time that port flat.
 - Release 1.3 stands close to three limits: hold at FF 0.5 ps over its goal (the two worst endpoints have no slower flavour left), clock slew at TT 58.3 ps against 60 ps, and slew at SS 319.9 ps against 320 ps on a placement buffer's long net.
 - The held-net route does not converge in the multiplexer block of `u_splitter` in releases 1.1 to 1.3: release 1.2 falls back to the route of every net (about two hours of each build), and releases 1.3 and 1.5 route every net from their repaired databases at once (about an hour). Release 1.4's spread block took every marker out of it, but its route still left three at the keep-out's edge and the macro edges.
 - The locked bench of revision 1.1, which releases 1.1 to 1.3 sign off with, fails `+test=resets` for seeds 3, 9, 10, 12, 14 and 18 of 1 to 20: it does not credit a sub-read completion taken as `rst_n` falls, though the design takes it as the interface allows. Revision 1.2's bench patch mends this and applies the clock phases that each seed draws, which the locked bench never applied.
@@ -43,7 +56,7 @@ The tools needed are the `signoff` command (the project's sign-off), OpenROAD-fl
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: `make digests-check`, the function checks of `signoff run` on the 1.2 sources (6 threads) beside release 1.5's flow through its SLVT-first repair (8 threads), `signoff run --early` on that database and the floorplan and scan checker (`bash .ci/run` installs what it needs and runs it with an empty HOME) |
-| `make signoff` | the newest signed-off release, today `make signoff-1.3` (3 h 44 min at 8 threads from an empty build folder) |
+| `make signoff` | the newest signed-off release, today `make signoff-1.5` |
 | `make signoff-1.5`, `-1.4`, `-1.3`, `-1.2`, `-1.1` | each release to GDS, its sign-off with `--release` and its own checks (`-1.1` builds 1.0 and 1.1; `-1.4` has not passed) |
 | `make r15-gds`, `make rev12-src`, `make rate-study` | release 1.5's stages (`mk/r15.mk`, release 1.3's rules on revision 1.2), revision 1.2's sources in `build/rev12/src`, and the command rate against the backend's completion delay |
 | `make r14-gds`, `make r14-probe` | release 1.4's stages (`mk/r14.mk`), and the routability probe on its final database |
