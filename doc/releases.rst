@@ -35,15 +35,15 @@ Every release of Skien-SRR uses one floorplan, pin map, power grid and bump map,
      - 1.1
      - run 13, flow of commit 82f997b
      - ``signoff/skien_srr_950.toml``
-     - ``make signoff-1.3`` and ``make signoff``
+     - ``make signoff-1.3``
    * - 1.5
-     - not released
+     - 9b4734a
      - 1.2
      - run 15, release 1.3's flow with the stages of ``mk/r15.mk``
      - ``signoff/skien_srr_r15.toml``
-     - ``make signoff-1.5``
+     - ``make signoff-1.5`` and ``make signoff``
 
-A release is signed off when ``signoff run`` with ``--release`` on its configuration gives SIGNOFF PASS on its database and every own check of the release passes on the same database. Releases 1.0, 1.1, 1.2 and 1.3 were signed off this way. A recording run (``--record``) first writes the release's figures to ``runs/signoff.csv``, and the release run compares its own figures with them. Until a release passes, each miss stands in ``signoff/pending`` with its figure. Releases 1.0 and 1.1 still build at the head, because ``make digests-check`` finds the inputs of their 21 stages and 3 tools equal to the committed digests.
+A release is signed off when ``signoff run`` with ``--release`` on its configuration gives SIGNOFF PASS on its database and every own check of the release passes on the same database. Releases 1.0, 1.1, 1.2, 1.3 and 1.5 were signed off this way. A recording run (``--record``) first writes the release's figures to ``runs/signoff.csv``, and the release run compares its own figures with them. Until a release passes, each miss stands in ``signoff/pending`` with its figure. Releases 1.0 and 1.1 still build at the head, because ``make digests-check`` finds the inputs of their 21 stages and 3 tools equal to the committed digests.
 
 The design is flat, so the requirements' rules for a hierarchy (flat timing across levels, an IR budget shared between levels) apply with one level. In every release the figures at the macro pins, the macro power and the IR drop rest on the typical-only SRAM views and are estimates.
 

@@ -308,12 +308,12 @@ Runs
      - 1f736aa, ECO stages of 60ff491
      - 11
      - release 1.5: revision 1.2 by release 1.3's flow, ECO swaps without a size-up, route of every net with its one marker mended by a held-net route; final and leakage stages
-     - +13.1 (flow's extraction)
+     - +13.1 (-8.9 at global route)
      - 0
-     - +13.2 (flow's extraction)
+     - +13.2 (+12.1 at global route)
      - 3,569
      - 0
-     - sign-off running
+     - 0 router markers, DRC and LVS pass; signed off
      - 19,910
      - r15_tap_start.rst
 

@@ -24,7 +24,7 @@ Figures are `make signoff-1.5` on run 15's final database (`signoff run signoff/
 
 | Release | Commit | Database | State |
 |---|---|---|---|
-| 1.5 | this commit's parent line, see doc/releases.rst | run 15, release 1.3's flow with `mk/r15.mk` | signed off, built by `make signoff` and `make signoff-1.5` |
+| 1.5 | 9b4734a | run 15, release 1.3's flow with `mk/r15.mk` | signed off, built by `make signoff` and `make signoff-1.5` |
 | 1.4 | not released | run 14, stopped at the ECO's held-net route | set aside; its flow stays in the tree (`make r14-gds`), outside `make signoff` and CI |
 | 1.3 | 851d707 | run 13, flow of commit 82f997b | signed off, built by `make signoff-1.3` |
 | 1.2 | a149021 | run 11, flow of commit e1f89aa | signed off, built by `make signoff-1.2` |
