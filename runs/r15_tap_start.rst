@@ -70,3 +70,45 @@ Run 15 is release 1.3's flow on the new netlist, stage for stage, with two chang
 The ECO's threshold swaps stopped first. ``repair_timing -sequence vt_swap`` chose 509 changes at 47 ps, and one of them sized ``_76991_`` up from AO22x1 to AO22x2, which ``swapMaster`` cannot apply on a routed database. ``r15-eco-swap`` keeps the 508 threshold swaps and drops the size-up (``flow/r15_swap_vt.tcl``), and the 508 kept every wire (1,853 nets). Then the route of every net left one marker, an M5 spacing of ``net7809`` to the keep-out's obstruction at x 230.2 um, y 135.9 um, the keep-out's south edge, where run 14's held-net route also met markers. Release 1.2's fall-back script rejects any marker, so ``r15-eco-route-all`` keeps a routed result with markers and ``r15-eco-mend`` (``flow/r15_eco_mend.sh``) routes the nets that they name with every other wire held. Its first attempt routed ``net7809`` alone with 58,878 nets held and left no marker (``reports/5_3_eco_mend.txt``). The route of every net had run once under release 1.3's rule before the split, and its rejected database was kept as the new stage's output with the digest that the stage computes from the same inputs, rather than routed again for 80 minutes.
 
 The final database has 62,306 cells and 10 macros, 54.4% of the core less the keep-out (``reports/7_final.txt``). The routed layout is ``runs/skien_srr_r15_routed.png``.
+
+Sign-off
+--------
+
+``signoff run signoff/skien_srr_r15.toml --record`` (``build/signoff/r15_record``, 12 threads, 16 minutes) gave SIGNOFF PASS with 28 passed and wrote the release's 20 figures to ``runs/signoff.csv``. ``make signoff-1.5`` then gave SIGNOFF PASS with ``--release``, 29 passed (``build/signoff/r15``), and every own check passed, in 45 minutes at 8 threads with every stage current.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 15 (release 1.5)
+     - Run 13 (release 1.3)
+   * - setup at SS, worst mode
+     - +13.1 ps (``u_splitter.r5_base[33]`` to ``g_adder[5].entry[76]``)
+     - +12.1 ps
+   * - hold at FF, worst mode
+     - +13.2 ps (``buffer_entry[992]`` to ``buffer_entry[1110]``)
+     - +12.5 ps
+   * - power at the workload (estimate)
+     - 50.82 mW
+     - 50.75 mW
+   * - clock slew at TT
+     - 46.7 ps
+     - 58.3 ps
+   * - mean ``clk`` latency at SS, TT, FF
+     - 356.2, 263.5, 210.7 ps
+     - 354.9, 262.0, 209.2 ps
+   * - IR drop (sign-off), at 1.25 times (own check)
+     - 1.42%, 11.30 mV of 18.90
+     - 1.42%
+   * - utilization, SLVT
+     - 54.39%, 3.85%
+     - 54.42%, 3.78%
+   * - hold buffers (``make check-hold-buffers``)
+     - 4,261
+     - 3,855
+
+The worst path of every mode and corner is in ``runs/r15_worst_paths.txt`` (``make worst-paths`` on ``build/signoff/r15/timing``). The hold buffers rose by 406 over run 13's, above the 3,050 that the check carries as its estimate, though below release 1.1's limit of 4,757; their classes were not counted in this run.
+
+``make views-only`` built the hand-off views from the final database, and ``make interface-check`` found them equal to release 1.3's record through one listed rename, ``u_tap.acknowledge``, which revision 1.2 no longer clears in reset (``tests/cases/r15_interface_renames.txt``); it failed on the shift SDC without that list. ``make views-check`` passed the timing, scan and BIST parts and failed the model part on one port: the SS model reads ``cmd_ready``'s output setup 3.2 ps above the flat netlist (24.98 against 21.76 ps), where the check allows 3 ps.
+
+Not run: a build from a clean checkout, the hold buffer classes, and gate-level simulation of the new bench cases beyond sign-off's gatesim check, which ran all twelve runs on both netlists.
