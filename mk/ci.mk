@@ -47,7 +47,7 @@ ci-digests: digests-check
 
 # The 1.2 sources are patched once ahead of both, since the function checks read them meanwhile.
 ci-place:
-	$(MAKE) --no-print-directory r15-slvt -o rev12-src -o eco11-src THREADS=$(CI_FLOW_THREADS)
+	$(MAKE) --no-print-directory r15-slvt R15_SOURCES= THREADS=$(CI_FLOW_THREADS)
 
 ci-early:
 	signoff run $(CI_CONFIG) --early $(CI_PLACED) --out build/signoff/ci-early -j 4

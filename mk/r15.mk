@@ -4,7 +4,10 @@
 # two settings.
 R15 := build/r15
 R15_PD := $(R15)/pd
-R15_AS_R13 = --no-print-directory R13=$(R15) R13_JSON=$(REV12_JSON) R13_SOURCES=rev12-src THREADS=$(THREADS)
+# make's -o does not reach a sub-make, so a caller that has written the sources already (CI, whose
+# function checks read them meanwhile) gives R15_SOURCES= to keep the synthesis from writing them again
+R15_SOURCES ?= rev12-src
+R15_AS_R13 = --no-print-directory R13=$(R15) R13_JSON=$(REV12_JSON) R13_SOURCES=$(R15_SOURCES) THREADS=$(THREADS)
 R15_STAGES := synth floorplan pins pdn scan place stitch slvt tree restitch cts grt route eco-swap eco-skew \
   eco-repair eco-route eco hold-eco final leakage gds
 R15_AFTER_SWAP := eco-skew eco-repair
