@@ -18,7 +18,7 @@ Release 1.5 is revision 1.2 at the 950 MHz grade (`clk` period 1.052 ns), pin-co
 | TAP start against `rst_n` and the TAP's power-up | a start runs at most once, and never without a start | `+test=resets +part=tap` passes (fails on revision 1.1) |
 | own checks | as `make signoff-1.5` | all pass: utilization 54.39%, SLVT 3.85%, 16 chains, IR 11.30 mV of 18.90 at 1.25 times, latency within 4.3 ps of release 1.2's, 4,261 hold buffers (limit 4,757), scan shift, four-state reset, gate-level BIST |
 
-Figures are `make signoff-1.5` on run 15's final database (`signoff run signoff/skien_srr_r15.toml --release`: SIGNOFF PASS, 29 passed, and every own check passed; [doc/releases.rst](doc/releases.rst)). Releases 1.1 to 1.3 carry revision 1.1, whose TAP start fault revision 1.2 mends.
+Figures are `make signoff-1.5` on run 15's final database (SIGNOFF PASS with `--release`, 29 passed, and every own check passed). Releases 1.1 to 1.3 carry revision 1.1, whose TAP start fault revision 1.2 mends.
 
 ## Status
 
@@ -33,16 +33,14 @@ Figures are `make signoff-1.5` on run 15's final database (`signoff run signoff/
 
 A release is signed off only when `signoff run` with `--release` on its configuration gives SIGNOFF PASS and every own check of the release passes on the same database. The own checks are the project's scripts for the targets that the command does not measure. A miss stands in `signoff/pending` with its figure until it is closed. Releases 1.0, 1.1, 1.2, 1.3 and 1.5 have none, and release 1.4 has no sign-off run.
 
-Release 1.3 is revision 1.1 at a `clk` period of 1.052 ns, pin-compatible with release 1.2. `make signoff-1.3` gave SIGNOFF PASS with `--release` on run 13's database with every own check passing, and a clean checkout rebuilt it byte for byte and passed again.
-
-Release 1.2 is revision 1.1 implemented again from placement on, for hold margin at FF (+13.6 ps at FF, +12.1 ps at SS, 44.54 mW at 850 MHz). Release 1.1 adds bit 3 of `IRQ_STATUS` and `IRQ_ENABLE` for backend-error completions and changes `ID` and `IDCODE`. Releases 1.0 to 1.3 still build at the head: `make digests-check` finds every stage's inputs and settings equal to `flow/stage_digests.txt` (78 stages of releases 1.0 to 1.4 and 4 tools). The clock, port and crossing files that the SDCs source became inputs of every stage that reads an SDC, which changed the digests of 26 stages of releases 1.0 to 1.2 by those inputs alone, so each of those stages runs once again from the same inputs. Each release's changes, figures and clean-checkout runs are in [doc/releases.rst](doc/releases.rst).
+Release 1.3 is revision 1.1 at the grade (setup +12.1 ps, hold +12.5 ps, 50.75 mW), and a clean checkout rebuilt it byte for byte. Release 1.2 is revision 1.1 implemented again for hold margin at 850 MHz (+13.6 ps at FF). Release 1.1 adds bit 3 of `IRQ_STATUS` and `IRQ_ENABLE` for backend-error completions. Releases 1.0 to 1.4 still build at the head: `make digests-check` finds every stage's inputs and settings equal to `flow/stage_digests.txt` (78 stages and 4 tools); release 1.5 runs release 1.3's rules, and each of its stages keeps its own digest beside its output. Each release's changes, figures and clean-checkout runs are in [doc/releases.rst](doc/releases.rst).
 
 ## Known gaps
 
-- Hold at FF has 6.4 ps of margin in releases 1.0 and 1.1 (run 08: 6.42 ps, run 09: 6.39 ps), 13.6 ps in release 1.2 and 12.5 ps in release 1.3. A block's hold in flat chip timing has read 4 to 6 ps worse than alone on this kit ('signoff help closing'), so a chip top must time the block flat and keep this margin in view ([integration notes](doc/integration.rst)).
+- Hold at FF has 6.4 ps of margin in releases 1.0 and 1.1, 13.6 ps in release 1.2, 12.5 ps in release 1.3 and 13.2 ps in release 1.5. A block's hold in flat chip timing has read 4 to 6 ps worse than alone on this kit ('signoff help closing'), so a chip top must time the block flat and keep this margin in view ([integration notes](doc/integration.rst)).
 - Release 1.5's hold buffers (4,261) are below release 1.1's 4,757 but above release 1.3's 3,855 and the estimate of 3,050, and `make views-check` on its views fails one of four parts: the SS model's output setup at `cmd_ready` reads 3.2 ps above the flat netlist, against a tolerance of 3 ps, so the chip top should time that port flat.
-- Release 1.3 stands close to three limits: hold at FF 0.5 ps over its goal (the two worst endpoints have no slower flavour left), clock slew at TT 58.3 ps against 60 ps, and slew at SS 319.9 ps against 320 ps on a placement buffer's long net.
-- The held-net route does not converge in the multiplexer block of `u_splitter` in releases 1.1 to 1.3: release 1.2 falls back to the route of every net (about two hours of each build), and releases 1.3 and 1.5 route every net from their repaired databases at once (about an hour). Release 1.4's spread block took every marker out of it, but its route still left three at the keep-out's edge and the macro edges.
+- Release 1.3 stands close to three limits: hold at FF 0.5 ps over its goal, clock slew at TT 58.3 ps against 60 ps, and slew at SS 319.9 ps against 320 ps.
+- The held-net route does not converge in the multiplexer block of `u_splitter` in releases 1.1 to 1.3, so releases 1.2, 1.3 and 1.5 route every net again in their ECO (one to two hours of each build). Release 1.5's left one marker at the keep-out's south edge, which a held-net route of that one net cleared.
 - The locked bench of revision 1.1, which releases 1.1 to 1.3 sign off with, fails `+test=resets` for seeds 3, 9, 10, 12, 14 and 18 of 1 to 20: it does not credit a sub-read completion taken as `rst_n` falls, though the design takes it as the interface allows. Revision 1.2's bench patch mends this and applies the clock phases that each seed draws, which the locked bench never applied.
 - The grade's carry chain from `u_resolver.owner_boundary` to `u_splitter.record_runs` and `r5_remaining` (30 SLVT cells) cannot meet 1.052 ns with its cells and wire alone; its capture registers are clocked one buffer late (by the ECO in releases 1.3 and 1.5, by the tree in release 1.4).
 - The timing models leave the 5% derates out of their arcs, so the chip top should time the block's port paths flat ([integration notes](doc/integration.rst)).
@@ -59,8 +57,7 @@ The tools needed are the `signoff` command (the project's sign-off), OpenROAD-fl
 | `make signoff` | the newest signed-off release, today `make signoff-1.5` |
 | `make signoff-1.5`, `-1.4`, `-1.3`, `-1.2`, `-1.1` | each release to GDS, its sign-off with `--release` and its own checks (`-1.1` builds 1.0 and 1.1; `-1.4` has not passed) |
 | `make r15-gds`, `make rev12-src`, `make rate-study` | release 1.5's stages (`mk/r15.mk`, release 1.3's rules on revision 1.2), revision 1.2's sources in `build/rev12/src`, and the command rate against the backend's completion delay |
-| `make r14-gds`, `make r14-probe` | release 1.4's stages (`mk/r14.mk`), and the routability probe on its final database |
-| `make mux-block-figures`, `make r14-pictures` | the multiplexer block's figures of releases 1.3 and 1.4, and the pictures in `runs/` |
+| `make r14-gds`, `make r14-probe`, `make mux-block-figures` | release 1.4's stages (`mk/r14.mk`), its routability probe, and the multiplexer block's figures |
 | `make views`, `make views-check` | release 1.5's hand-off views in `build/views/` (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC per mode, chain file) and their four checks; `views14`, `views13`, `views12`, `views11` and `views10` for the others |
 | `make digests-check`, `make digests` | every stage's input digests and settings against `flow/stage_digests.txt` (78 stages, 4 tools), and the file written anew |
 | `make scan-sim`, `make xcheck`, `make checks` | own checks on a final netlist and database |
