@@ -180,7 +180,7 @@ Clocks
      - 40 ns
      - test access port
 
-The three clocks are asynchronous to each other. Single bits cross through ``srr_sync``, two flops on the receiving clock. Multi-bit values cross through a request and acknowledge handshake whose data are held stable until the acknowledge. APB accesses to ``clk``-domain registers, BIST starts with their masks from APB and from the TAP, and the BIST status read by both sides cross this way. The constraints bound each crossing path to one ``clk`` period and check no hold between unrelated clocks, each with its written reason.
+The three clocks are asynchronous to each other. Single bits cross through ``srr_sync``, two flops on the receiving clock. Multi-bit values cross through a request and acknowledge handshake whose data are held stable until the acknowledge. APB accesses to ``clk``-domain registers, BIST starts with their masks from APB and from the TAP, and the BIST status read by both sides cross this way. A reset of the ``clk`` side lets an acknowledge fall with its request but never raises it, so that no request is served twice, and from revision 1.2 the TAP's start crossing keeps this rule too and clears its request on entering Test-Logic-Reset. The constraints bound each crossing path to one ``clk`` period and check no hold between unrelated clocks, each with its written reason.
 
 Large enabled register banks (the pass buffer, the extent pipeline registers, the BIST engine while idle, the counters) are clocked through ``srr_clock_gate``, which wraps ``ICGx1_ASAP7_75t_R``. Each enable is a shallow function of registers.
 
