@@ -53,7 +53,7 @@ The tools needed are the `signoff` command (the project's sign-off), OpenROAD-fl
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `make digests-check`, the function checks of `signoff run` on the 1.2 sources (6 threads) beside release 1.5's flow through its SLVT-first repair (8 threads), `signoff run --early` on that database and the floorplan and scan checker (`bash .ci/run` installs what it needs and runs it with an empty HOME) |
+| `make ci` | the test command: `make digests-check`, the function checks of `signoff run` on the 1.2 sources (6 threads) beside release 1.5's flow through its SLVT-first repair (8 threads), `signoff run --early` on that database and the floorplan and scan checker; 5 passed in about 16 minutes from a fresh clone of 0c8b928 with an empty HOME (`bash .ci/run`) |
 | `make signoff` | the newest signed-off release, today `make signoff-1.5` |
 | `make signoff-1.5`, `-1.4`, `-1.3`, `-1.2`, `-1.1` | each release to GDS, its sign-off with `--release` and its own checks (`-1.1` builds 1.0 and 1.1; `-1.4` has not passed) |
 | `make r15-gds`, `make rev12-src`, `make rate-study` | release 1.5's stages (`mk/r15.mk`, release 1.3's rules on revision 1.2), revision 1.2's sources in `build/rev12/src`, and the command rate against the backend's completion delay |
