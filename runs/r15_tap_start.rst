@@ -111,6 +111,6 @@ The worst path of every mode and corner is in ``runs/r15_worst_paths.txt`` (``ma
 
 ``make views-only`` built the hand-off views from the final database, and ``make interface-check`` found them equal to release 1.3's record through one listed rename, ``u_tap.acknowledge``, which revision 1.2 no longer clears in reset (``tests/cases/r15_interface_renames.txt``); it failed on the shift SDC without that list. ``make views-check`` passed the timing, scan and BIST parts and failed the model part on one port: the SS model reads ``cmd_ready``'s output setup 3.2 ps above the flat netlist (24.98 against 21.76 ps), where the check allows 3 ps.
 
-``bash .ci/run`` from a fresh clone of 0c8b928 with an empty HOME gave 5 passed in about 16 minutes, and its ``build/r15/pd/3_stitch.odb``, the SLVT-first repair's database, is byte for byte run 15's (its ``1_synth.v`` differs from run 15's, which was not looked into further).
+``bash .ci/run`` from a fresh clone of 0c8b928 with an empty HOME gave 5 passed in about 16 minutes, and its ``build/r15/pd/3_stitch.odb``, the SLVT-first repair's database, is byte for byte run 15's (its ``1_synth.v`` differs from run 15's only in the source paths of its ``src`` attributes).
 
 Not run: a build to GDS from a clean checkout, the hold buffer classes, and gate-level simulation of the new bench cases beyond sign-off's gatesim check, which ran all twelve runs on both netlists.
